@@ -238,3 +238,7 @@ early-core: build/merge_core/synth/done
 early-top: build/neuse_mrg/synth/done
 	$(SIGNOFF) run signoff/neuse_mrg.toml -j $(SIGNOFF_CORES) \
 		--early $(firstword $(wildcard build/neuse_mrg/place/place.def) build/neuse_mrg/synth/neuse_mrg.v)
+
+# PROJECT CHECKS
+# Scripts of the project's own checks keep their rules beside each other in mk/.
+include $(sort $(wildcard mk/*.mk))
