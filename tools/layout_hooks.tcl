@@ -1,0 +1,27 @@
+# PLACE-AND-ROUTE COMMANDS OUTSIDE OPENROAD'S SET
+# The flow calls these procedures only, so that another tool needs a change here alone.
+
+# TRACKS
+proc align_site_tracks {} {
+    align_tracks
+}
+
+# ROUTABILITY ESTIMATE
+proc report_routability {file} {
+    check_routability -report_file $file
+}
+
+# WIRING FAULTS
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
+
+# CLOCK TREE SKEW
+proc even_clock_tree {max_skew} {
+    repair_clock_tree -max_skew $max_skew
+}
+
+# LAYERS OF SINGLE NETS
+proc hold_net_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
