@@ -62,7 +62,8 @@ equiv-top equiv-neuse_mrg: build/neuse_mrg/synth/equivalence/done
 
 # LAYOUT
 # Each stage runs flow/STAGE.tcl on the database of the stage before it.
-layout_inputs = flow/common.tcl $(wildcard flow/$(1)/*.tcl) constraints/$(1).func.sdc /opt/signoff/sdc.tcl tools/tools.mk
+layout_inputs = flow/common.tcl $(wildcard flow/$(1)/*.tcl) constraints/$(1).func.sdc /opt/signoff/sdc.tcl tools/tools.mk \
+	tools/layout_hooks.tcl
 
 # $(call layout_stage,LEVEL,STAGE,PREVIOUS_STAGE,SHORT_LEVEL)
 define layout_stage

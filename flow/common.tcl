@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$level/settings.tcl
+source tools/layout_hooks.tcl
 
 # Each stage starts from the database of the one before it.
 proc open_stage {stage {previous ""}} {

@@ -186,7 +186,7 @@ report_macro_clocks $hung
 # REPAIR
 # The tree is evened out once the macros hang on it. Without this round the registers on the north
 # edge's port paths lay up to 80 ps from the mean, against 42.5.
-repair_clock_tree -max_skew $max_skew
+even_clock_tree $max_skew
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement

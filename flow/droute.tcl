@@ -25,7 +25,7 @@ check_placement
 
 # ROUTER CHECK
 set violations [detailed_route_num_drvs]
-set opens [check_wiring]
+set opens [count_wiring_faults]
 puts "Router violations: $violations, wiring faults: $opens"
 
 # FINAL DATABASE

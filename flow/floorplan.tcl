@@ -47,7 +47,7 @@ if {[info exists utilization]} {
 }
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_site_tracks
 read_constraints
 
 set core [$block getCoreArea]

@@ -20,7 +20,7 @@ if {[info exists lower_partitions]} {
             }
         }
     }
-    set_net_routing -layers $over_partition_layers [get_nets [lsort -unique $over]]
+    hold_net_layers $over_partition_layers [get_nets [lsort -unique $over]]
     puts "Nets over the upper partitions: [llength [lsort -unique $over]] on $over_partition_layers"
 }
 
@@ -46,6 +46,6 @@ report_tns -digits 1
 report_design_area
 set enable [[ord::get_db_block] findNet $scan_enable]
 puts "Scan enable: [llength [$enable getITerms]] loads on the port's own net"
-check_routability -report_file $reports/congestion.rpt
+report_routability $reports/congestion.rpt
 
 close_stage place
