@@ -63,13 +63,20 @@ equiv-top equiv-neuse_mrg: build/neuse_mrg/synth/equivalence/done
 # LAYOUT
 # Each stage runs flow/STAGE.tcl on the database of the stage before it.
 layout_inputs = flow/common.tcl $(wildcard flow/$(1)/*.tcl) constraints/$(1).func.sdc /opt/signoff/sdc.tcl tools/tools.mk \
-	tools/layout_hooks.tcl
+	tools/layout_hooks.tcl $(BANK_LEF)
+
+# BANK ABSTRACT
+# The layout reads a copy of the kit's register-file abstract whose supply stripes stay clear of the
+# signal pins; scripts/bank_lef.tcl gives the reason.
+BANK_LEF = build/lef/fakeregfile_128x64.lef
+$(BANK_LEF): scripts/bank_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	$(TCLSH) scripts/bank_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@
 
 # $(call layout_stage,LEVEL,STAGE,PREVIOUS_STAGE,SHORT_LEVEL)
 define layout_stage
 $(call hashed,build/$(1)/$(2),flow/$(2).tcl $(call layout_inputs,$(1)) \
 	$(if $(3),build/$(1)/$(3)/$(3).odb,build/$(1)/synth/$(1).v) $$(layout_extra_$(1)_$(2)),$(1) $(2),$(PNR_VERSION),\
-	$(if $(3),build/$(1)/$(3)/done,build/$(1)/synth/done) $$(stages_before_$(1)_$(2)))
+	$(if $(3),build/$(1)/$(3)/done,build/$(1)/synth/done) $$(stages_before_$(1)_$(2)) $(BANK_LEF))
 
 build/$(1)/$(2)/done: build/$(1)/$(2)/inputs.sha256
 	$$(call place_and_route,$(1),flow/$(2).tcl,build/$(1)/$(2)/$(2).log)
@@ -161,6 +168,23 @@ build/merge_core/abstract/done: build/merge_core/abstract/inputs.sha256
 .PHONY: merge_core-abstract abstract-core
 merge_core-abstract abstract-core: build/merge_core/abstract/done
 
+# HAND-OFF VIEWS
+# Netlist, constraints and parasitics of each routed level, beside its GDS. The partition's LEF and
+# Liberty come from the abstract step on the routed partition (ABSTRACT_SOURCE=final).
+$(eval $(call hashed,build/merge_core/views,flow/views.tcl $(call layout_inputs,merge_core) build/merge_core/final/final.odb,merge_core views,$(PNR_VERSION),build/merge_core/droute/done))
+$(eval $(call hashed,build/neuse_mrg/views,flow/views.tcl $(call layout_inputs,neuse_mrg) build/neuse_mrg/final/final.odb,neuse_mrg views,$(PNR_VERSION),build/neuse_mrg/droute/done))
+
+build/%/views/done: build/%/views/inputs.sha256
+	$(call place_and_route,$*,flow/views.tcl,build/$*/views/views.log)
+	@touch $@
+
+.PHONY: views-core views-top handoff
+views-core merge_core-views: build/merge_core/views/done
+views-top neuse_mrg-views: build/neuse_mrg/views/done
+handoff: build/merge_core/views/done build/neuse_mrg/views/done build/merge_core/final/final.gds \
+	build/neuse_mrg/final/final.gds
+	$(MAKE) ABSTRACT_SOURCE=final merge_core-abstract
+
 # PIN ORDER, PICTURES AND FLOORPLAN CHECKS
 build/neuse_mrg/pins/pin_order.txt: rtl/top/neuse_mrg.sv scripts/pin_order.tcl
 	@mkdir -p $(@D)
@@ -210,7 +234,7 @@ bench:
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties the folder that it writes.
-signoff-ci:
+signoff-ci: $(BANK_LEF)
 	status=0; \
 	for level in merge_core neuse_mrg; do \
 		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$$level.ci || status=1; \

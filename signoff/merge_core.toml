@@ -10,6 +10,8 @@ gds = "build/merge_core/final/final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
+# The layout reads the abstract copy whose supply stripes stay clear of the signal pins.
+lef = "build/lef/fakeregfile_128x64.lef"
 
 # MODES
 [[mode]]

@@ -18,6 +18,8 @@ model = ["sim/models/fakeram7_256x256.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
+# The layout reads the abstract copy whose supply stripes stay clear of the signal pins.
+lef = "build/lef/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "merge_core"

@@ -5,11 +5,12 @@ set sdc constraints/merge_core.func.sdc
 set abstract_sdc constraints/merge_core.abstract.sdc
 
 # LIBRARIES
+# The banks' abstract is a copy of the kit's with its supply stripes kept clear of the signal pins (scripts/bank_lef.tcl).
 set lefs [list \
     $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform/lef/fakeregfile_128x64.lef]
+    build/lef/fakeregfile_128x64.lef]
 set corner_libraries [dict create]
 foreach corner {SS TT FF} {
     set files {}
