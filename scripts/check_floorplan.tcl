@@ -256,58 +256,9 @@ if {[info exists partition_master]} {
 }
 
 # SCAN CHAINS
-proc clock_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set input [$driver findITerm CLK]
-        if {$input eq "NULL"} { set input [$driver getFirstInput] }
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
-        set net [$input getNet]
-    }
-    return ""
-}
-
-# The chain elements that a net reaches through buffers and inverters, each with the number of inverters on the
-# way: scan inputs, scan outputs and the scan inputs of blocks. Repair may have split a flop's output between
-# its logic and the next scan input.
-proc chain_loads {net} {
-    global scan_flop_pattern
-    set found {}
-    set nets [list [list $net 0]]
-    set seen {}
-    while {[llength $nets]} {
-        lassign [lindex $nets 0] net inverters
-        set nets [lrange $nets 1 end]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend found [list $bterm $inverters] }
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match $scan_flop_pattern $master]} {
-                if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list $iterm $inverters] }
-            } elseif {[[$inst getMaster] isBlock]} {
-                if {[string match scan_in* [[$iterm getMTerm] getName]]} { lappend found [list $iterm $inverters] }
-            } elseif {[regexp {^(BUF|INV)} $master]} {
-                set output [$inst getFirstOutput]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend nets [list [$output getNet] [expr {$inverters + [string match INV* $master]}]]
-                }
-            }
-        }
-    }
-    return $found
-}
+# The tracing reads each cell's function from the Liberty files.
+source scripts/scan_trace.tcl
+read_libraries
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -319,62 +270,16 @@ set complete 0
 set odd {}
 dict for {clock indexes} $chains {
     foreach index $indexes {
-        set input [$block findBTerm "scan_in\[$index\]"]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            lappend chain_faults "scan_in\[$index\] drives nothing"
-            continue
-        }
-        set net [$input getNet]
-        set length 0
-        set last ""
-        set end ""
-        set blocks {}
-        while {1} {
-            set loads [chain_loads $net]
-            if {[llength $loads] != 1} {
-                lappend chain_faults "chain $index forks or breaks after [expr {$last eq "" ? "its input" : $last}]"
-                break
-            }
-            lassign [lindex $loads 0] load inverters
-            if {$inverters % 2} { lappend odd $index }
-            if {[string match *dbBTerm* $load]} {
-                set end [$load getName]
-                break
-            }
-            set inst [$load getInst]
-            if {[[$inst getMaster] isBlock]} {
-                # A partition passes the chain on from its own scan output of the same index.
-                lappend blocks [$inst getName]
-                set net [[$inst findITerm "scan_out\[$index\]"] getNet]
-                if {$net eq "NULL"} {
-                    lappend chain_faults "chain $index stops in [$inst getName]"
-                    break
-                }
-                continue
-            }
-            set name [$inst getName]
-            if {[llength $blocks]} {
-                lappend chain_faults "chain $index goes on to $name after [lindex $blocks end]"
-                break
-            }
-            if {[dict get $flops $name]} {
-                lappend chain_faults "chain $index meets $name a second time"
-                break
-            }
-            dict set flops $name 1
-            set root [clock_root [[$inst findITerm CLK] getNet]]
-            if {$root ne $clock} { lappend chain_faults "chain $index on $clock holds $name on '$root'" }
-            incr length
-            incr chained
-            set last $name
-            set net [[$inst findITerm QN] getNet]
-            if {$net eq "NULL"} {
-                lappend chain_faults "chain $index ends at $name with no output net"
-                break
-            }
-        }
-        if {$last ne "" && [string match $sync_first_stage $last]} {
-            lappend chain_faults "chain $index ends on the synchronizer stage $last"
+        set chain [trace_chain $index $clock flops]
+        set members [dict get $chain members]
+        set blocks [dict get $chain blocks]
+        set end [dict get $chain end]
+        set length [llength $members]
+        incr chained $length
+        lappend chain_faults {*}[dict get $chain faults]
+        if {[dict get $chain odd_links]} { lappend odd $index }
+        if {$length && [string match $sync_first_stage [lindex $members end]]} {
+            lappend chain_faults "chain $index ends on the synchronizer stage [lindex $members end]"
         }
 
         # At the top the chain passes cores 0 to 3 in turn after the top's own flops.
@@ -389,7 +294,8 @@ dict for {clock indexes} $chains {
         set ok [expr {$end eq "scan_out\[$index\]" && $blocks eq $want_blocks && $length > 0}]
         if {!$ok && $end ne ""} { lappend chain_faults "chain $index runs through {$blocks} to $end" }
         if {$ok} { incr complete }
-        puts "Chain $index on $clock: $length flops, then [expr {[llength $blocks] ? $blocks : "no partition"}], to $end"
+        puts "Chain $index on $clock: $length flops, [dict get $chain inverters] inverters between them,\
+            then [expr {[llength $blocks] ? $blocks : "no partition"}], to $end"
     }
 }
 set loose [lmap {name used} $flops { expr {$used ? [continue] : $name} }]
