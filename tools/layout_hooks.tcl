@@ -25,3 +25,8 @@ proc even_clock_tree {max_skew} {
 proc hold_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# REPAIR OF A ROUTED LAYOUT
+proc repair_on_routes {extraction_rules hold_margin} {
+    repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -hold_margin $hold_margin
+}
