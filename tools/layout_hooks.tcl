@@ -27,6 +27,8 @@ proc hold_net_layers {layers nets} {
 }
 
 # REPAIR OF A ROUTED LAYOUT
-proc repair_on_routes {extraction_rules hold_margin} {
-    repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -hold_margin $hold_margin
+# Rounds are also made for small gains, since the last misses are a few picoseconds each.
+proc repair_on_routes {extraction_rules setup_margin hold_margin} {
+    repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
+        -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds -all_gains
 }
