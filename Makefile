@@ -63,7 +63,7 @@ equiv-top equiv-neuse_mrg: build/neuse_mrg/synth/equivalence/done
 # LAYOUT
 # Each stage runs flow/STAGE.tcl on the database of the stage before it.
 layout_inputs = flow/common.tcl $(wildcard flow/$(1)/*.tcl) constraints/$(1).func.sdc /opt/signoff/sdc.tcl tools/tools.mk \
-	tools/layout_hooks.tcl $(BANK_LEF)
+	$(BANK_LEF)
 
 # BANK ABSTRACT
 # The layout reads a copy of the kit's register-file abstract whose supply stripes stay clear of the
@@ -86,10 +86,14 @@ build/$(1)/$(2)/done: build/$(1)/$(2)/inputs.sha256
 $(1)-$(2) $(2)-$(4): build/$(1)/$(2)/done
 endef
 
-# The top's floorplan needs the partition's views and the pin order.
+# The top's floorplan needs the partition's views and the pin order. The stages that call the router's
+# own commands also hash the hook procedures.
 stages_before_neuse_mrg_floorplan = build/merge_core/abstract/done build/neuse_mrg/pins/pin_order.txt
 layout_extra_neuse_mrg_floorplan = build/merge_core/abstract/*.lef build/merge_core/abstract/*.lib \
-	build/neuse_mrg/pins/pin_order.txt
+	build/neuse_mrg/pins/pin_order.txt tools/layout_hooks.tcl
+layout_extra_merge_core_floorplan = tools/layout_hooks.tcl
+layout_extra_merge_core_place = tools/layout_hooks.tcl
+layout_extra_neuse_mrg_place = tools/layout_hooks.tcl
 
 $(eval $(call layout_stage,merge_core,floorplan,,core))
 $(eval $(call layout_stage,merge_core,pins,floorplan,core))
@@ -107,14 +111,16 @@ $(eval $(call layout_stage,neuse_mrg,scan_stitch,global,top))
 $(eval $(call layout_stage,neuse_mrg,place,scan_stitch,top))
 
 # CLOCK TREE AND ROUTING
-# Each stage reads the previous stage's database and writes its reports beside its log. Detailed routing
-# writes the final database and DEF to build/<level>/final/.
-layout_extra_merge_core_cts = flow/reports.tcl
+# Each stage reads the previous stage's database and writes its reports beside its log. The repair after
+# detailed routing writes the final database and DEF to build/<level>/final/.
+layout_extra_merge_core_cts = flow/reports.tcl tools/layout_hooks.tcl
 layout_extra_merge_core_groute = flow/reports.tcl
-layout_extra_merge_core_droute = flow/reports.tcl
-layout_extra_neuse_mrg_cts = flow/reports.tcl build/merge_core/abstract/*.lib
+layout_extra_merge_core_droute = flow/reports.tcl tools/layout_hooks.tcl
+layout_extra_merge_core_repair = flow/reports.tcl tools/layout_hooks.tcl
+layout_extra_neuse_mrg_cts = flow/reports.tcl build/merge_core/abstract/*.lib tools/layout_hooks.tcl
 layout_extra_neuse_mrg_groute = flow/reports.tcl build/merge_core/abstract/*.lib
-layout_extra_neuse_mrg_droute = flow/reports.tcl build/merge_core/abstract/*.lib
+layout_extra_neuse_mrg_droute = flow/reports.tcl build/merge_core/abstract/*.lib tools/layout_hooks.tcl
+layout_extra_neuse_mrg_repair = flow/reports.tcl build/merge_core/abstract/*.lib tools/layout_hooks.tcl
 
 $(eval $(call layout_stage,merge_core,cts,place,core))
 $(eval $(call layout_stage,merge_core,groute,cts,core))
@@ -122,6 +128,8 @@ $(eval $(call layout_stage,merge_core,droute,groute,core))
 $(eval $(call layout_stage,neuse_mrg,cts,place,top))
 $(eval $(call layout_stage,neuse_mrg,groute,cts,top))
 $(eval $(call layout_stage,neuse_mrg,droute,groute,top))
+$(eval $(call layout_stage,merge_core,repair,droute,core))
+$(eval $(call layout_stage,neuse_mrg,repair,droute,top))
 
 # The congestion map is drawn from the global route's DEF and report.
 .PHONY: merge_core-congestion neuse_mrg-congestion congestion-core congestion-top
@@ -134,10 +142,10 @@ neuse_mrg-congestion congestion-top: build/neuse_mrg/groute/done
 # The top's stream takes the partition's.
 stream_inputs = flow/gds.tcl scripts/gds.py flow/$(1)/settings.tcl build/$(1)/final/final.def
 
-build/merge_core/final/final.gds: build/merge_core/droute/done $(call stream_inputs,merge_core)
+build/merge_core/final/final.gds: build/merge_core/repair/done $(call stream_inputs,merge_core)
 	$(call stream,merge_core,build/merge_core/final/gds.log)
 
-build/neuse_mrg/final/final.gds: build/neuse_mrg/droute/done build/merge_core/final/final.gds $(call stream_inputs,neuse_mrg)
+build/neuse_mrg/final/final.gds: build/neuse_mrg/repair/done build/merge_core/final/final.gds $(call stream_inputs,neuse_mrg)
 	$(call stream,neuse_mrg,build/neuse_mrg/final/gds.log)
 
 .PHONY: merge_core-gds neuse_mrg-gds gds-core gds-top
@@ -147,11 +155,11 @@ neuse_mrg-gds gds-top: build/neuse_mrg/final/final.gds
 # PARTITION VIEWS
 # Each corner's view is written in a session of its own, since a session with several corners
 # gives every view the slow corner's clock-to-output. ABSTRACT_SOURCE names the partition's stage that
-# the views come from: place for a first top, cts once the tree is built, final for the hand-off.
-ABSTRACT_SOURCE ?= place
+# the views come from: place or cts for a trial top, final for the top that is built on them and handed off.
+ABSTRACT_SOURCE ?= final
 abstract_stage_place = place
 abstract_stage_cts = cts
-abstract_stage_final = droute
+abstract_stage_final = repair
 abstract_database = build/merge_core/$(ABSTRACT_SOURCE)/$(ABSTRACT_SOURCE).odb
 
 $(eval $(call hashed,build/merge_core/abstract,flow/abstract.tcl $(call layout_inputs,merge_core) \
@@ -171,8 +179,8 @@ merge_core-abstract abstract-core: build/merge_core/abstract/done
 # HAND-OFF VIEWS
 # Netlist, constraints and parasitics of each routed level, beside its GDS. The partition's LEF and
 # Liberty come from the abstract step on the routed partition (ABSTRACT_SOURCE=final).
-$(eval $(call hashed,build/merge_core/views,flow/views.tcl $(call layout_inputs,merge_core) build/merge_core/final/final.odb,merge_core views,$(PNR_VERSION),build/merge_core/droute/done))
-$(eval $(call hashed,build/neuse_mrg/views,flow/views.tcl $(call layout_inputs,neuse_mrg) build/neuse_mrg/final/final.odb,neuse_mrg views,$(PNR_VERSION),build/neuse_mrg/droute/done))
+$(eval $(call hashed,build/merge_core/views,flow/views.tcl $(call layout_inputs,merge_core) build/merge_core/final/final.odb,merge_core views,$(PNR_VERSION),build/merge_core/repair/done))
+$(eval $(call hashed,build/neuse_mrg/views,flow/views.tcl $(call layout_inputs,neuse_mrg) build/neuse_mrg/final/final.odb,neuse_mrg views,$(PNR_VERSION),build/neuse_mrg/repair/done))
 
 build/%/views/done: build/%/views/inputs.sha256
 	$(call place_and_route,$*,flow/views.tcl,build/$*/views/views.log)
@@ -182,8 +190,7 @@ build/%/views/done: build/%/views/inputs.sha256
 views-core merge_core-views: build/merge_core/views/done
 views-top neuse_mrg-views: build/neuse_mrg/views/done
 handoff: build/merge_core/views/done build/neuse_mrg/views/done build/merge_core/final/final.gds \
-	build/neuse_mrg/final/final.gds
-	$(MAKE) ABSTRACT_SOURCE=final merge_core-abstract
+	build/neuse_mrg/final/final.gds build/merge_core/abstract/done
 
 # PIN ORDER, PICTURES AND FLOORPLAN CHECKS
 build/neuse_mrg/pins/pin_order.txt: rtl/top/neuse_mrg.sv scripts/pin_order.tcl

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 set reports build/$level/droute
-file mkdir $reports build/$level/final
+file mkdir $reports
 
 # CORNERS
 define_corners SS FF
@@ -28,10 +28,10 @@ set violations [detailed_route_num_drvs]
 set opens [count_wiring_faults]
 puts "Router violations: $violations, wiring faults: $opens"
 
-# FINAL DATABASE
+# ROUTED DATABASE
 # Written before extraction, which drops the router's patches.
-write_db build/$level/final/final.odb
-write_def build/$level/final/final.def
+write_db build/$level/droute/droute.odb
+write_def build/$level/droute/droute.def
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

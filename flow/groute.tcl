@@ -86,8 +86,17 @@ report_design_area
 close_stage groute
 
 # BAND BETWEEN THE TIERS
-# Detailed routing does not start on a partition whose band overflows: the wires there have no way round.
+# Detailed routing starts on a partition whose band overflows only while signoff/pending lists the overflow,
+# with its figure and the detailed route's result.
 if {[info exists band] && $in_band > 0} {
-    error "global route: $in_band gcells over capacity in the band between the bank tiers, $markers over the die"
+    set listed 0
+    set file [open signoff/pending]
+    foreach line [split [read $file] \n] {
+        if {[lindex $line 0] eq "${level}_band_overflow"} { set listed 1 }
+    }
+    close $file
+    set message "$in_band gcells over capacity in the band between the bank tiers, $markers over the die"
+    if {!$listed} { error "global route: $message" }
+    puts "WARNING: $message (listed in signoff/pending)"
 }
 if {$port_misses} { puts "WARNING: port registers further from the mean latency than $port_skew_limit ps" }

@@ -17,3 +17,7 @@ band-01,2026-12-23,merge_core,place,16,64915,14356,-45.7,-145.3,,0,,distributed 
 band-02,2026-12-23,merge_core,place,16,64471,14325,-30.9,-593.4,-10.0,0,,lowest nodes keep their leaf choice; 2414 tracks over the adjusted capacity (970 in the band); none at 0% adjustment
 band-03,2026-12-23,merge_core,place,16,64471,14325,-83.7,-2298.9,,68,,north pins held to 0.35 to 0.65 of the edge; reverted
 band-04,2026-12-23,merge_core,place,16,65388,14413,-31.2,-304.0,,23,,assembler keeps its own fill state; worse at three seeds; reverted
+route-00,2026-12-23,merge_core,droute,16,90317,17703,,,,2849,2266,detailed route of the band-02 layout on the kit's bank abstract; 1324 of 2224 markers involve a supply net at the bank pin edges; 42 wiring faults
+band-05,2026-12-23,merge_core,groute,16,,,-125.0,,,15818,,output pins at 0.35-0.50 and fill pins at 0.50-0.65 of the north edge with routability-driven placement; placed WNS -9.8; reverted
+band-06,2026-12-23,merge_core,groute,16,,,-135.5,,,5350,,routability-driven placement alone; placed WNS -51.1; reverted
+route-01,2026-12-23,merge_core,droute,16,,17673,-39.8,-353.7,0.0,3542,0,bank abstract with supply stripes clear of the pins; 1216 gcells over the adjusted capacity in the band and none over the real tracks; placed WNS -3.6

@@ -85,6 +85,7 @@ set layer_adjustments {M2-M5 0.25}
 set band_master $bank_master                ;# tiers of these macros bound the band
 
 # DETAILED ROUTE
+set route_setup_margin 5                     ;# ps, repair on extracted wires
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # STREAM

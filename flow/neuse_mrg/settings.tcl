@@ -100,6 +100,7 @@ set hold_margin 10
 set layer_adjustments {M2-M7 0.25}
 
 # DETAILED ROUTE
+set route_setup_margin 5                     ;# ps, repair on extracted wires
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # STREAM
