@@ -41,3 +41,17 @@ set port_misses [report_stage_timing repair]
 report_design_area
 if {$port_misses} { puts "WARNING: port registers further from the mean latency than $port_skew_limit ps" }
 if {$violations || $opens} { error "repair: $violations router violations, $opens wiring faults" }
+
+# SLACK
+# Negative slack on the final layout fails the stage unless signoff/pending lists it with its figure.
+set pending {}
+set file [open signoff/pending]
+foreach line [split [read $file] \n] { lappend pending [lindex $line 0] }
+close $file
+with_output_to_variable text { report_wns -digits 1 }
+if {![regexp {wns max (\S+)} $text -> setup]} { error "repair: no setup slack in the report" }
+with_output_to_variable text { report_wns -min -digits 1 }
+if {![regexp {wns min (\S+)} $text -> hold]} { error "repair: no hold slack in the report" }
+foreach {kind slack} [list setup $setup hold $hold] {
+    if {$slack < 0 && "${level}_routed_$kind" ni $pending} { error "repair: $kind slack $slack ps" }
+}
