@@ -187,6 +187,33 @@ report_macro_clocks $hung
 # The tree is evened out once the macros hang on it. Without this round the registers on the north
 # edge's port paths lay up to 80 ps from the mean, against 42.5.
 even_clock_tree $max_skew
+
+# PARTITION CLOCK PINS
+# The tree builder left each partition's registers about 50 ps ahead of the top's own. Each partition's clock
+# pin gets delay buffers until its registers, at the pin's arrival plus the insertion delay of the slow view,
+# lie within partition_clock_tolerance of the mean latency of the top's registers.
+if {[info exists partition_master]} {
+    set view [lsearch -inline -glob [dict get $corner_libraries SS] *${partition_master}_SS.lib]
+    estimate_parasitics -placement
+    set average [mean [lsearch -all -inline -not [lmap pin [register_clock_pins clk] { clock_latency $pin SS }] ""]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition_master} continue
+        set name [$inst getName]
+        set pin [get_pins $name/clk]
+        for {set added 0} {1} {incr added} {
+            set offset [expr {[clock_latency $pin SS] + [view_insertion_delay $view [get_property $pin slew_max_rise]] \
+                - $average}]
+            if {$offset > -$partition_clock_tolerance || $added == $partition_clock_buffers} break
+            insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin \
+                -buffer_name ${name}_clock_delay$added -net_name ${name}_clock_delay$added
+            estimate_parasitics -placement
+        }
+        puts [format "Partition %s: registers %+.1f ps from the mean latency of %.1f ps after %d delay buffers" \
+            $name $offset $average $added]
+    }
+    detailed_placement
+}
+
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement

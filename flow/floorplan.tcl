@@ -32,7 +32,9 @@ foreach library [$db getLibs] {
         set row_height [expr {[$found getHeight] / double($dbu)}]
     }
 }
-if {[info exists utilization]} {
+if {[info exists frozen_outline]} {
+    lassign $frozen_outline rows sites
+} elseif {[info exists utilization]} {
     set core_area [expr {($cell_area + $macro_area) / $utilization}]
     set rows [expr {int(ceil(sqrt($core_area * $aspect_ratio) / $row_height))}]
     set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]

@@ -92,7 +92,7 @@ if {[info exists band] && $in_band > 0} {
     set listed 0
     set file [open signoff/pending]
     foreach line [split [read $file] \n] {
-        if {[lindex $line 0] eq "${level}_band_overflow"} { set listed 1 }
+        if {[lindex $line 0] eq "targets_${level}_bank_channel_overflow"} { set listed 1 }
     }
     close $file
     set message "$in_band gcells over capacity in the band between the bank tiers, $markers over the die"

@@ -30,6 +30,11 @@ if {[info exists lower_partitions]} {
 set_max_fanout $max_fanout [current_design]
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every port meets a buffer of its own and never a register or logic cell straight away, so the
+# timing views and the level above see one known driver and load at each pin.
+buffer_ports
 repair_design -case_ports
 detailed_placement
 improve_placement

@@ -28,6 +28,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFL* DHLx* DLLx*}
 # FLOORPLAN
 set utilization 0.62
 set aspect_ratio 0.55                       ;# height over width
+# The outline was derived from the frozen netlist at 62 % and is kept from then on: 436 rows of 0.27 um and
+# 3,963 sites of 0.054 um make a core of 214.002 x 117.720 um.
+set frozen_outline {436 3963}               ;# rows, sites
 set core_margin 1.08
 set site asap7sc7p5t
 set min_layer M2

@@ -84,12 +84,16 @@ set over_partition_layers M6-M7
 set max_fanout 24
 
 # CLOCK TREE
-# The partitions stay on the tree and are balanced by the insertion delay of their timing views.
+# The partitions stay on the tree, which balances them by the insertion delay of their timing views, and the
+# clock stage then adds delay buffers at their clock pins where they still come early.
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set max_skew 30
 set macro_clock_pins [dict create $stage_master clk $descriptor_master clk]
+set partition_clock_buffer BUFx4_ASAP7_75t_L
+set partition_clock_tolerance 12            ;# ps at SS, partitions' registers against the top's mean
+set partition_clock_buffers 8               ;# at most, on each partition's clock pin
 set macro_clock_tap 1
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set north_branch_buffer BUFx16f_ASAP7_75t_L
