@@ -244,16 +244,25 @@ bench:
 signoff-ci: $(BANK_LEF)
 	status=0; \
 	for level in merge_core neuse_mrg; do \
-		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$$level.ci || status=1; \
+		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+			--out build/signoff/$$level.ci || status=1; \
 	done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The flow at full size as far as it goes, the checks on the placed layouts, and the sign-off
-# command's early check on each level's placed DEF.
-.PHONY: ci early-placed
-ci: signoff-ci place-core place-top verify-layout test-verify-layout check-floorplan test-floorplan-check \
-	early-placed
+# The sign-off command's checks of the function beside the flow at full size to the final layout of both
+# levels, which stops on a router violation or on slack that signoff/pending does not list. Then the
+# project's own checks, each with its failing case, and the sign-off command's early check on each
+# level's placed DEF.
+.PHONY: ci ci-layout ci-checks early-placed
+ci:
+	$(MAKE) -j 2 signoff-ci ci-layout
+	$(MAKE) -k ci-checks
+
+ci-layout: build/merge_core/views/done build/neuse_mrg/views/done
+
+ci-checks: verify-layout test-verify-layout check-floorplan test-floorplan-check check-targets test-check-targets \
+	scan-sim-core scan-sim-top test-scan-check test-scan-sim xcheck-core xcheck-top test-xcheck early-placed
 
 early-placed: build/merge_core/place/done build/neuse_mrg/place/done
 	status=0; \
@@ -274,3 +283,18 @@ early-top: build/neuse_mrg/synth/done
 # PROJECT CHECKS
 # Scripts of the project's own checks keep their rules beside each other in mk/.
 include $(sort $(wildcard mk/*.mk))
+
+# SIGN-OFF
+# Every level from the sources to GDS and its hand-off views, then the sign-off command on the partition
+# and on the top, which reads the partition's run, then the project's own checks. It runs outside CI.
+# A whole run of the command takes most of the machine's memory, so the levels run one after another.
+SIGNOFF_FULL_CORES := 4
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	for level in merge_core neuse_mrg; do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k check-floorplan check-targets scan-sim-core scan-sim-top xcheck-core xcheck-top flat-timing \
+		|| status=1; \
+	exit $$status

@@ -4,8 +4,8 @@
 TARGETS_DIR ?= build/targets
 newest_routed = ls -t build/$(1)/final/final.def build/$(1)/groute/groute.def 2>/dev/null | head -n 1
 
-# $(call check_targets,LEVEL,DEF,LOG[,GROUTE[,PENDING]])
-check_targets = LEVEL=$(1) DEF=$(2) $(if $(5),PENDING=$(5)) $(if $(4),GROUTE=$(4)) $(OPENROAD) -no_init -exit scripts/check_targets.tcl > $(3) 2>&1
+# $(call check_targets,LEVEL,DEF,LOG[,GROUTE[,PENDING[,SPEF]]])
+check_targets = LEVEL=$(1) DEF=$(2) $(if $(5),PENDING=$(5)) $(if $(6),SPEF=$(6)) $(if $(4),GROUTE=$(4)) $(OPENROAD) -no_init -exit scripts/check_targets.tcl > $(3) 2>&1
 
 .PHONY: check-targets test-check-targets
 check-targets: $(BANK_LEF)
@@ -15,7 +15,9 @@ check-targets: $(BANK_LEF)
 		layout=$$($(call newest_routed,$$level)); \
 		if [ -z "$$layout" ]; then echo "$$level: no routed layout"; status=1; continue; fi; \
 		echo "$$level: $$layout"; \
-		$(call check_targets,$$level,$$layout,$(TARGETS_DIR)/$$level.log) || status=1; \
+		spef=build/$$level/views/$$level.spef; \
+		if [ ! -f $$spef ] || [ $$spef -ot $$layout ]; then spef=; fi; \
+		$(call check_targets,$$level,$$layout,$(TARGETS_DIR)/$$level.log,,,$$spef) || status=1; \
 		grep -E '^(pass|FAIL|LISTED|Error|targets:)' $(TARGETS_DIR)/$$level.log || tail -n 5 $(TARGETS_DIR)/$$level.log; \
 	done; \
 	exit $$status

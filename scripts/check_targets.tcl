@@ -254,8 +254,8 @@ if {[info exists band_master]} {
 # The top's tree balances each partition's clock pin against the top's own registers using the insertion delay
 # that the partition's timing view gives, as its earliest and latest clock tree path. The partition's registers
 # are taken at the pin's arrival plus the midpoint of the two, at the pin's slew, and must lie within the port
-# registers' limit of the mean latency of the top's registers, at the slow and the fast corner. Parasitics are
-# estimated from the placement, since extraction from a DEF written by the router leaves the nets unannotated.
+# registers' limit of the mean latency of the top's registers, at the slow and the fast corner. Parasitics come
+# from SPEF, the routed level's extraction, where given, and are estimated from the placement otherwise.
 if {[info exists partition_master]} {
     define_corners SS FF
     foreach corner {SS FF} {
@@ -264,7 +264,13 @@ if {[info exists partition_master]} {
     set ::clock_tree_built 1
     read_sdc $sdc
     source $platform/setRC.tcl
-    estimate_parasitics -placement
+    if {[info exists ::env(SPEF)]} {
+        read_spef $::env(SPEF)
+        set wires "wires from $::env(SPEF)"
+    } else {
+        estimate_parasitics -placement
+        set wires "wires estimated"
+    }
     source flow/reports.tcl
 
     # The timer writes its reports to a stream of its own, which only its redirection catches.
@@ -323,8 +329,8 @@ if {[info exists partition_master]} {
         }
         set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
         target $name [expr {$worst <= $port_skew_limit}] \
-            [format "cores 0 to 3 at %s ps from the mean latency of %.1f ps over %d registers, wires estimated" \
-                [join [lmap offset $offsets { format %+.1f $offset }] {, }] $average [llength $registers]] \
+            [format "cores 0 to 3 at %s ps from the mean latency of %.1f ps over %d registers, %s" \
+                [join [lmap offset $offsets { format %+.1f $offset }] {, }] $average [llength $registers] $wires] \
             "$port_skew_limit ps"
     }
 }
