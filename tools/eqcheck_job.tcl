@@ -1,4 +1,7 @@
-lassign $argv level library_list work scan
+lassign $argv level library_list work scan threads
+if {$threads eq ""} {
+    set threads 8
+}
 
 # LIBRARIES
 set channel [open $library_list]
@@ -48,7 +51,7 @@ if {$scan eq "scan"} {
     puts $job "constants: {scan_en: 0}"
 }
 puts $job {hints: ['in/stages']}
-puts $job "threads: 8"
+puts $job "threads: $threads"
 puts $job "budget_wall_s: 3600"
 puts $job "report_json: 'report.json'"
 close $job
