@@ -262,7 +262,8 @@ ci:
 ci-layout: build/merge_core/views/done build/neuse_mrg/views/done
 
 ci-checks: verify-layout test-verify-layout check-floorplan test-floorplan-check check-targets test-check-targets \
-	scan-sim-core scan-sim-top test-scan-check test-scan-sim xcheck-core xcheck-top test-xcheck early-placed
+	scan-sim-core scan-sim-top test-scan-check test-scan-sim xcheck-core xcheck-top test-xcheck \
+	equiv-final-core equiv-final-top test-equiv-final early-placed
 
 early-placed: build/merge_core/place/done build/neuse_mrg/place/done
 	status=0; \
@@ -295,6 +296,7 @@ signoff: handoff
 	for level in merge_core neuse_mrg; do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) -k check-floorplan check-targets scan-sim-core scan-sim-top xcheck-core xcheck-top flat-timing \
+	$(MAKE) -k check-floorplan check-targets scan-sim-core scan-sim-top xcheck-core xcheck-top \
+		equiv-final-core equiv-final-top flat-timing \
 		|| status=1; \
 	exit $$status

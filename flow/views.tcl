@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints
 
 # NETLIST AND CONSTRAINTS
-# The netlist leaves out fillers and taps, which have no pins. The constraints are those of the
+# Fillers and taps stay in the netlist as cells without pins. The constraints are those of the
 # functional mode with the clocks propagated through the built tree.
 write_verilog $views/$design.v
 write_sdc $views/$design.sdc
