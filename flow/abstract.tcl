@@ -16,7 +16,7 @@ if {$source ne "place"} { set ::clock_tree_built 1 }
 read_sdc $abstract_sdc
 source $platform/setRC.tcl
 if {$source eq "final"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
 }
