@@ -205,6 +205,14 @@ merge_core-picture picture-core: build/merge_core/place/done
 neuse_mrg-picture picture-top: build/neuse_mrg/place/done
 	$(call draw,neuse_mrg,flow/picture.tcl,build/neuse_mrg/place/picture.log)
 
+# Pictures of the final layouts, small enough to commit, go to doc/images/.
+.PHONY: pictures
+pictures: build/merge_core/repair/done build/neuse_mrg/repair/done
+	for level in merge_core neuse_mrg; do \
+		PICTURE_STAGE=final PICTURE_WIDTH=800 $(call draw,$$level,flow/picture.tcl,build/$$level/final/picture.log) || exit 1; \
+		cp build/$$level/final/layout.png doc/images/$${level}_final.png; \
+	done
+
 check-floorplan:
 	for level in merge_core neuse_mrg; do \
 		LEVEL=$$level DEF=build/$$level/place/place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || exit 1; \
@@ -263,7 +271,7 @@ ci-layout: build/merge_core/views/done build/neuse_mrg/views/done
 
 ci-checks: verify-layout test-verify-layout check-floorplan test-floorplan-check check-targets test-check-targets \
 	scan-sim-core scan-sim-top test-scan-check test-scan-sim xcheck-core xcheck-top test-xcheck \
-	equiv-final-core equiv-final-top test-equiv-final early-placed
+	equiv-final-core equiv-final-top test-equiv-final flat-timing test-flat-timing early-placed
 
 early-placed: build/merge_core/place/done build/neuse_mrg/place/done
 	status=0; \

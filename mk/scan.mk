@@ -1,7 +1,7 @@
 # SCAN CHAINS AND SHIFT SIMULATION
 # The chains are read from each level's layout: the routed DEF where it is at least as new as the placed one,
 # else the placed DEF. A routed DEF older than the placement belongs to an earlier layout.
-scan_dir := build/h-scan/scan
+scan_dir := build/scan
 scan_def = $(shell if [ -f build/$(1)/final/final.def ] && [ ! build/$(1)/place/place.def -nt build/$(1)/final/final.def ]; \
 	then echo build/$(1)/final/final.def; else echo build/$(1)/place/place.def; fi)
 

@@ -1,6 +1,6 @@
 # FOUR-STATE RESET CHECK
 # Both levels from their RTL and the project's macro and clock gate models.
-xcheck_dir := build/h-scan/xcheck
+xcheck_dir := build/xcheck
 xcheck_models = $(sort $(wildcard sim/models/*.v))
 
 # $(call xcheck_list,FILES,LIST)
