@@ -51,7 +51,7 @@
       "+test=ring_reset +seed=9",
       "+test=both_resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=compare_mode +seed=11",
-      "+test=ring_protocol +seed=12"
+      "+test=refill_tie +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

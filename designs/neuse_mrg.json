@@ -58,9 +58,10 @@
       "+test=start_sweep +seed=6",
       "+test=ring_reset +seed=7",
       "+test=both_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=ring_protocol +seed=9",
       "+test=ties_long +seed=10",
-      "+test=fill_bursts +seed=11"
+      "+test=fill_bursts +seed=11",
+      "+test=late_beats +seed=12",
+      "+test=unwritten_runs +seed=13 +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -119,7 +119,11 @@ First review
      - serious
      - A record is ready only when its header and whole key are in the
        bank, and the resolver never holds a read port while it waits.
-     - not yet a directed run; ties with long keys occur in ``merge_core_tb +test=long_records`` and ``neuse_mrg_tb +test=ties_long``
+     - ``merge_core_tb +test=refill_tie``, the case itself with the old
+       bytes of the first quarter set to order the tie the wrong way, once
+       with the output held back and once with a long read latency; ties
+       with long keys also occur in ``merge_core_tb +test=long_records``
+       and ``neuse_mrg_tb +test=ties_long``
    * - R11
      - At ``WAYS`` = 8 the run map was fixed at 16 ways, so runs with
        ``r % 16`` of 8 or more had no bank.
@@ -211,7 +215,10 @@ Second review
      - Beats of an ended run, and every beat after ``job_done``, are taken
        and dropped. The top counts a job done only when every issued read
        has returned and the landing storage is empty.
-     - not yet a directed run
+     - ``neuse_mrg_tb +test=late_beats``, every run cut in its first burst
+       and its later bursts returned after every core's last beat, with
+       ``BUSY`` and ``PENDING`` read meanwhile and the pending job on the
+       same runs checked byte for byte
    * - R19
      - ``START`` is written while a job runs, and no result was defined
        for it. The memories could swap in mid-job, or the start could be
@@ -230,8 +237,10 @@ Second review
      - Valid bits are held in flops, cleared by ``rst_n`` and, for one
        memory, when its job ends. Writing a descriptor sets or clears its
        bit.
-     - not yet a directed run; planned from a random start state, with a
-       job that writes only a few runs
+     - ``neuse_mrg_tb +test=unwritten_runs``, from a random start state,
+       three jobs over both memories with two to four runs written in each
+       and an older job's runs written again as absent; no other run is
+       read
    * - R21
      - In a streak of records with keys under eight bytes, the fields hold
        only the zero-padded key, so the assembler must read from the end

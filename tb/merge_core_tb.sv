@@ -526,6 +526,11 @@ module merge_core_tb;
     ring.read(0, CORE_STATUS, status);
     if (!last_taken && frame_start > job_start_cycle + 120)
       check(status[16] == 1'b1 && status[17] == 1'b0, $sformatf("CORE_STATUS during a job is %0x", status));
+
+    // A run's error bit is set only as that run ends with an error
+    check((status[WAYS-1:0] & ~scoreboard.expected_errors[0][WAYS-1:0]) == '0,
+          $sformatf("CORE_STATUS during a job has error bits %04x, of which only %04x may be set",
+                    status[WAYS-1:0], scoreboard.expected_errors[0][WAYS-1:0]));
   endtask
 
   // Drops the bench's side of a job cut by rst_n
@@ -613,6 +618,15 @@ module merge_core_tb;
       random_job(job_runs, s, 25, 0);
       run_job(job_runs, 0, 80000);
     end
+
+    // Keys of 249 to 255 bytes that agree for all but their last bytes, or whole
+    settings(96, 0, 1, 10, 90, 80);
+    workload.full_length_tie_runs(WAYS, job_runs);
+    begin_job(job_runs, 0);
+    ring.wait_cycles(20);
+    check_busy();
+    wait_job(40000);
+    check_status();
   endtask
 
   task automatic test_run_errors();
@@ -648,6 +662,55 @@ module merge_core_tb;
       job_runs[w].present = job_runs[w].length > 0;
     end
     run_job(job_runs, 0, 4000);
+  endtask
+
+  // A 700-byte winner at bytes 200 to 900 of its run is followed by a 200-byte key that ties with
+  // another run's key for 150 bytes, so the tie reads reach bytes 1,024 to 1,102, which share
+  // bank words with bytes 0 to 78 until the first quarter is refilled. Byte 121 of every tying key
+  // is 0xff, and the old byte in its place is the first record's key length, so a read of the old
+  // words orders the tie the wrong way. The window is held open twice: by holding the output back
+  // while the winner is in the bank, and by a long read latency once the quarter is free.
+  task automatic test_refill_tie();
+    run_input job_runs[$];
+    int pairs[2][2];
+    int first;
+    int second;
+    int position;
+    pairs = '{'{2, WAYS / 2 + 1}, '{WAYS - 4, 5}};
+
+    for (int variant = 0; variant < 2; variant++) begin
+      first = pairs[variant][0];
+      second = pairs[variant][1];
+      workload.refill_tie_runs(WAYS, first, second, job_runs);
+
+      // Byte 121 of each key, in both runs
+      position = 0;
+      while (position + 3 <= job_runs[first].data.size()) begin
+        if (job_runs[first].data[position] > 121)
+          job_runs[first].data[position + 3 + 121] = 8'hff;
+        position += 3 + job_runs[first].data[position] + (job_runs[first].data[position + 1] | (job_runs[first].data[position + 2] << 8));
+      end
+      position = 0;
+      while (position + 3 <= job_runs[second].data.size()) begin
+        job_runs[second].data[position + 3 + 121] = 8'hff;
+        position += 3 + job_runs[second].data[position] + (job_runs[second].data[position + 1] | (job_runs[second].data[position + 2] << 8));
+      end
+      if (job_runs[first].data[903 + 121] != 8'hff || job_runs[first].data[0] == 8'hff)
+        fail("refill tie runs are not laid out as planned");
+
+      if (variant == 0) begin
+        settings(96, 0, 1, 0, 100, 0);
+        begin_job(job_runs, 0);
+        repeat (3000)
+          @(posedge clk);
+        settings(96, 0, 1, 0, 100, 100);
+      end else begin
+        settings(700, 0, 1, 0, 100, 100);
+        begin_job(job_runs, 0);
+      end
+      wait_job(20000);
+      check_status();
+    end
   endtask
 
   task automatic test_tier_ties();
@@ -688,6 +751,12 @@ module merge_core_tb;
     run_job(job_runs, 0, 60000);
     settings(96, 0, 0, 0, 100, 30);
     random_job(job_runs, s, 0, 0);
+    run_job(job_runs, 0, 80000);
+
+    // A trickle of beats, so that the parsers wait at the edge of the written words, with keys
+    // whose order rests on the last two bytes of the prefix
+    settings(20, 0, 1, 95, 100, 100);
+    workload.near_prefix_runs(WAYS, 40, 60, job_runs);
     run_job(job_runs, 0, 80000);
   endtask
 
@@ -768,13 +837,17 @@ module merge_core_tb;
     run_job(job_runs, 0, 60000);
   endtask
 
-  // ring_rst_n alone: the job runs on, ring bytes are dropped in reset, and
-  // a frame in the first ring cycle after is taken
+  // The ring's frames first, then ring_rst_n alone: the job runs on, ring
+  // bytes are dropped in reset, and a frame in the first ring cycle after is
+  // taken
   task automatic test_ring_reset();
     run_input job_runs[$];
     shape s;
     logic [127:0] value;
     logic [143:0] frame;
+
+    ring_frames();
+
     s = new();
     s.records_min = 30;
     s.long_value_percent = 10;
@@ -890,12 +963,11 @@ module merge_core_tb;
     run_job(job_runs, 0, 40000);
   endtask
 
-  // Frames: registers, hops beyond the core, partial and back-to-back frames
-  task automatic test_ring_protocol();
-    run_input job_runs[$];
+  // Frames: registers, hops beyond the core, partial and back-to-back frames,
+  // from the state after reset
+  task automatic ring_frames();
     logic [127:0] value;
     logic [143:0] frames[$];
-    shape s;
 
     ring.read(0, CORE_CONFIG, value);
     check(value == 128'(WAYS), $sformatf("CORE_CONFIG reads %0x", value));
@@ -934,11 +1006,6 @@ module merge_core_tb;
       check(ring.returned[1][143:16] == 128'h55 && ring.returned[1][7:0] == 8'b0000_1010, "second back-to-back frame");
       check(ring.returned[2][7:0] == 8'b0100_0000, "third back-to-back frame");
     end
-
-    s = new();
-    settings(96, 0, 1, 10, 90, 80);
-    random_job(job_runs, s, 20, 0);
-    run_job(job_runs, 0, 40000);
   endtask
 
   // MAIN
@@ -997,13 +1064,13 @@ module merge_core_tb;
       "long_records":  test_long_records();
       "run_errors":    test_run_errors();
       "tier_ties":     test_tier_ties();
+      "refill_tie":    test_refill_tie();
       "ones_prefix":   test_ones_prefix();
       "fill_bursts":   test_fill_bursts();
       "core_reset":    test_core_reset();
       "ring_reset":    test_ring_reset();
       "both_resets":   test_both_resets();
       "compare_mode":  test_compare_mode();
-      "ring_protocol": test_ring_protocol();
       default:         fail({"unknown test ", test_name});
     endcase
     finish_bench();

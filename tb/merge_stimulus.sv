@@ -335,6 +335,56 @@ package merge_stimulus_pkg;
         close_run(runs[w]);
     endfunction
 
+    // Keys of 8 to 12 bytes that share their first six, so that the order of records rests on
+    // key bytes 6 and 7, the last two bytes of the prefix
+    function void near_prefix_runs(int ways, int records_min, int records_max, ref run_input runs[$]);
+      bytes_t head;
+      bytes_t key;
+      head = random_bytes(6, 0);
+      runs.delete();
+      for (int w = 0; w < ways; w++) begin
+        runs.push_back(empty_run());
+        keys.delete();
+        repeat (rng.range(records_min, records_max)) begin
+          key = {head, random_bytes(rng.range(2, 6), 0)};
+          keys.push_back(key);
+        end
+        sort_keys();
+        foreach (keys[i])
+          append_record(runs[w], keys[i], rng.range(0, 8));
+        close_run(runs[w]);
+      end
+    endfunction
+
+    // Keys of 249 to 255 bytes on one 248-byte stem, so that a tie reads every chunk of both keys.
+    // Some keys are equal in several runs, which keep run order.
+    function void full_length_tie_runs(int ways, ref run_input runs[$]);
+      bytes_t stem;
+      bytes_t key;
+      bytes_t shared[$];
+      stem = random_bytes(248, 0);
+      repeat (4)
+        shared.push_back({stem, random_bytes(rng.range(1, 7), 1)});
+      runs.delete();
+      for (int w = 0; w < ways; w++) begin
+        runs.push_back(empty_run());
+        if (rng.chance(25))
+          continue;
+        keys.delete();
+        repeat (rng.range(1, 5)) begin
+          if (rng.chance(50))
+            key = shared[rng.range(0, shared.size() - 1)];
+          else
+            key = {stem, random_bytes(rng.range(1, 7), 1)};
+          keys.push_back(key);
+        end
+        sort_keys();
+        foreach (keys[i])
+          append_record(runs[w], keys[i], rng.range(0, 20));
+        close_run(runs[w]);
+      end
+    endfunction
+
     // Keys of 16 to 40 bytes whose user parts repeat across runs with
     // different 8-byte trailers, so that raw and internal order differ
     function void trailer_runs(int ways, int live, ref run_input runs[$]);

@@ -53,6 +53,8 @@ module neuse_mrg_tb;
 
   localparam int RUN_COUNT = 4 * WAYS;
   localparam realtime RESET_MIN_NS = 80.0;
+  localparam int STATUS_STEPS = 15;
+  localparam int STATUS_FIRST = 4;
 
   // SETTINGS
   string test_name;
@@ -218,6 +220,10 @@ module neuse_mrg_tb;
         fail("unknown read address fields");
       else if (m_axis_tvalid && $isunknown({m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser}))
         fail("unknown stream side fields");
+
+      // TUSER marks a last beat, so it is never high without TLAST, valid or not
+      if (m_axis_tuser === 1'b1 && m_axis_tlast !== 1'b1)
+        fail($sformatf("m_axis_tuser high without m_axis_tlast, tvalid %b", m_axis_tvalid));
     end
     if (ring_in_service && $isunknown(ring_out_valid))
       fail("unknown ring_out_valid");
@@ -238,6 +244,8 @@ module neuse_mrg_tb;
     int records_done[4];
     int fetched[$];
     int reads[$];
+    bit hold_late;                         // bursts after each run's first wait for release_late
+    bit release_late;
     int outstanding;
     bit optional;                          // a start cut by a reset
     bit confirmed;
@@ -327,6 +335,11 @@ module neuse_mrg_tb;
     int sent;
     logic [5:0] id;
     longint due;
+    bit held;
+
+    function bit ready(longint now);
+      return due <= now && !(held && !plan.release_late);
+    endfunction
   endclass
 
   read_burst by_id[64][$];
@@ -391,6 +404,7 @@ module neuse_mrg_tb;
     request.sent = 0;
     request.id = m_axi_arid;
     request.due = cycle + latency;
+    request.held = plan.hold_late && plan.reads[run] > 0;
     by_id[m_axi_arid].push_back(request);
     in_request_order.push_back(request);
     plan.fetched[run] += 256;
@@ -401,11 +415,11 @@ module neuse_mrg_tb;
   function automatic read_burst pick_burst();
     read_burst eligible[$];
     if (in_order)
-      return (in_request_order.size() > 0 && in_request_order[0].due <= cycle) ? in_request_order[0] : null;
+      return (in_request_order.size() > 0 && in_request_order[0].ready(cycle)) ? in_request_order[0] : null;
     if (!interleave && current != null && current.sent < current.beats)
       return current;
     for (int i = 0; i < 64; i++)
-      if (by_id[i].size() > 0 && by_id[i][0].due <= cycle)
+      if (by_id[i].size() > 0 && by_id[i][0].ready(cycle))
         eligible.push_back(by_id[i][0]);
     if (eligible.size() == 0)
       return null;
@@ -618,6 +632,20 @@ module neuse_mrg_tb;
         ring.write(0, 8'(r), plan.descriptor[r]);
   endtask
 
+  // The same writes as frames with no gap between them
+  task automatic write_descriptors_batch(job_plan plan);
+    logic [7:0] addresses[$];
+    logic [127:0] values[$];
+    for (int r = 0; r < RUN_COUNT; r++) begin
+      if (plan.written[r]) begin
+        addresses.push_back(8'(r));
+        values.push_back(plan.descriptor[r]);
+      end
+    end
+    if (addresses.size() > 0)
+      ring.write_batch(0, addresses, values);
+  endtask
+
   task automatic write_start();
     ring.write(0, TOP_CTRL, 128'h1);
   endtask
@@ -673,6 +701,21 @@ module neuse_mrg_tb;
       ring.read(c + 1, CORE_RECORDS, value);
       check(value == 128'(last.outputs[c].expected_records[match]),
             $sformatf("core %0d CORE_RECORDS %0d, expected %0d", c, value, last.outputs[c].expected_records[match]));
+    end
+  endtask
+
+  // A run's error bit is set only as that run ends with an error, so at any time the bits are
+  // among those of the job's end
+  task automatic check_error_bits(job_plan plan);
+    logic [127:0] value;
+    logic [WAYS-1:0] allowed;
+    for (int c = 0; c < 4; c++) begin
+      allowed = '0;
+      foreach (plan.outputs[c].expected_errors[i])
+        allowed |= plan.outputs[c].expected_errors[i][WAYS-1:0];
+      ring.read(c + 1, CORE_STATUS, value);
+      check((value[WAYS-1:0] & ~allowed) == '0,
+            $sformatf("core %0d CORE_STATUS has error bits %04x during a job, of which only %04x may be set", c, value[WAYS-1:0], allowed));
     end
   endtask
 
@@ -927,6 +970,38 @@ module neuse_mrg_tb;
     check_reset_status(7'b1000000);
     write_clear();
     check_reset_status(7'b0);
+    status_through_reset();
+  endtask
+
+  // Status copies through the end of rst_n. Each step first ends a job, so that every crossing
+  // holds a status other than the one after reset, then reads one register at an offset from the
+  // pin's rise. The copies must show the state after reset from 8 ring cycles after the pin falls.
+  task automatic status_through_reset();
+    job_plan plan;
+    logic [127:0] value;
+    int hop;
+    int offset;
+    for (int step = 0; step < STATUS_STEPS; step++) begin
+      hop = step % 5;
+      offset = STATUS_FIRST + step / 5;
+      plan = empty_plan();
+      start_job(plan);
+      wait_jobs(4000);
+      ring.wait_cycles(10);
+      fork
+        core_reset(RESET_MIN_NS);
+        begin
+          // The register is sampled as byte 2 reaches the node, hop + 3 ring cycles after the call
+          #(RESET_MIN_NS + 10.0 * (offset - hop - 3));
+          ring.read(hop, hop == 0 ? TOP_STATUS : CORE_STATUS, value);
+        end
+      join
+      abandon_jobs();
+      check(value == '0, $sformatf("%s read %0d ring cycles after rst_n rose is %05x, not the state after reset",
+                                   hop == 0 ? "TOP_STATUS" : $sformatf("core %0d CORE_STATUS", hop - 1), offset, value[31:0]));
+      repeat (4)
+        @(posedge clk);
+    end
   endtask
 
   // START swept across the end of rst_n: it is either dropped, with
@@ -967,14 +1042,18 @@ module neuse_mrg_tb;
     end
   endtask
 
-  // ring_rst_n alone: the job runs on, bytes sent in reset are dropped, a
-  // frame in the first ring cycle after is taken, and a descriptor write cut
-  // by the reset is applied whole or not at all
+  // The ring's frames first, then ring_rst_n alone: the job runs on, bytes
+  // sent in reset are dropped, a frame in the first ring cycle after is
+  // taken, and a descriptor write cut by the reset is applied whole or not
+  // at all
   task automatic test_ring_reset();
     job_plan plan;
     shape s;
     logic [127:0] value;
     int run;
+
+    ring_frames();
+
     s = new();
     s.records_min = 5;
     s.records_max = 15;
@@ -1083,13 +1162,163 @@ module neuse_mrg_tb;
     end
   endtask
 
+  // Runs that end early while later bursts are still out. Every run of the job is cut in its
+  // first burst, and its later bursts come back long after every core has sent its last beat,
+  // while the next job waits as pending on the same runs. Late beats must be dropped, the job
+  // must stay busy until they are in, and no state of a run may reach the next job, whose runs
+  // are all longer than a kilobyte and end cleanly.
+  task automatic test_late_beats();
+    job_plan cut;
+    job_plan next;
+    run_input runs[$];
+    logic [127:0] value;
+    shape s;
+    int starts[$];
+    int limit;
+    longint deadline;
+
+    // Runs of 400 to 1,000 bytes, so that every burst of a run is asked for at the start
+    s = new();
+    s.records_min = 8;
+    s.records_max = 30;
+    s.value_max = 60;
+    s.long_key_percent = 0;
+    s.long_value_percent = 0;
+    for (int r = 0; r < RUN_COUNT; r++) begin
+      runs.push_back(workload.random_run(s));
+      while (runs[r].length < 400 || runs[r].length > 1000)
+        runs[r] = workload.random_run(s);
+      workload.record_starts(runs[r], starts);
+      limit = 0;
+      while (limit + 1 < starts.size() && starts[limit + 1] < 200)
+        limit++;
+      if (choices.chance(50))
+        runs[r].data[starts[choices.range(0, limit)]] = 8'h00;
+      else
+        runs[r].error_beat = choices.range(0, 7);
+    end
+    cut = listed_plan(runs);
+    cut.hold_late = 1;
+
+    // Every request is out before the first data returns
+    settings(1700, 0, 1, 0, 100, 100);
+    write_descriptors_batch(cut);
+    jobs.push_back(cut);
+    write_start();
+
+    s.records_min = 30;
+    s.records_max = 45;
+    s.value_max = 40;
+    s.tie_percent = 10;
+    runs.delete();
+    for (int r = 0; r < RUN_COUNT; r++) begin
+      runs.push_back(workload.random_run(s));
+      while (runs[r].length < 1100 || runs[r].length > 1500)
+        runs[r] = workload.random_run(s);
+    end
+    next = listed_plan(runs);
+    write_descriptors_batch(next);
+    jobs.push_back(next);
+    write_start();
+
+    // Every core has sent its last beat while the late bursts are held
+    deadline = cycle + 15000;
+    while (!(cut.core_finished[0] && cut.core_finished[1] && cut.core_finished[2] && cut.core_finished[3]) && cycle < deadline)
+      @(posedge clk);
+    check(jobs.size() == 2 && jobs[0] == cut && cut.outstanding > 0,
+          $sformatf("late bursts were not out after the last beats: %0d jobs queued, %0d reads out", jobs.size(), cut.outstanding));
+    read_status(value);
+    check(value[2:0] == 3'b011 && cut.outstanding > 0,
+          $sformatf("TOP_STATUS with late bursts out is %08x, expected busy and pending, not done", value[31:0]));
+    settings(96, 0, 1, 0, 100, 100);
+    cut.release_late = 1;
+
+    // In mid-job no run of the next job has ended, so no error bit may show
+    deadline = cycle + 20000;
+    while (!(jobs.size() == 1 && jobs[0] == next) && cycle < deadline)
+      @(posedge clk);
+    repeat (600)
+      @(posedge clk);
+    check_error_bits(next);
+    wait_jobs(80000);
+    check_after_jobs(next, 7'b0000100);
+    for (int r = 0; r < RUN_COUNT; r++)
+      check(next.reads[r] > 0, $sformatf("run %0d of the job after the late beats was never read", r));
+  endtask
+
+  // Descriptor memories hold random words after power-up, and each job writes only a few runs.
+  // No run without a valid descriptor may be read, in either memory, nor a run of an older job
+  // whose words are still in the memory.
+  task automatic test_unwritten_runs();
+    job_plan plans[$];
+    job_plan plan;
+    run_input runs[$];
+    shape s;
+    int picks;
+    int run;
+    s = new();
+    s.records_min = 2;
+    s.records_max = 8;
+    s.long_value_percent = 0;
+    settings(96, 0, 1, 10, 90, 80);
+
+    for (int job = 0; job < 3; job++) begin
+      runs.delete();
+      for (int r = 0; r < RUN_COUNT; r++)
+        runs.push_back(workload.empty_run());
+      picks = choices.range(2, 4);
+      while (picks > 0) begin
+        run = choices.range(0, RUN_COUNT - 1);
+        if (runs[run].present || (job == 2 && plans[0].runs[run].present))
+          continue;
+        runs[run] = workload.random_run(s);
+        if (runs[run].present)
+          picks--;
+      end
+      plan = listed_plan(runs);
+
+      // An older job's run written again as not valid or as empty
+      if (job == 2) begin
+        for (int r = 0; r < RUN_COUNT && picks < 2; r++) begin
+          if (!plans[0].runs[r].present)
+            continue;
+          plan.written[r] = 1;
+          plan.descriptor[r] = plans[0].descriptor[r];
+          if (picks == 0)
+            plan.descriptor[r][127] = 1'b0;
+          else
+            plan.descriptor[r][95:64] = '0;
+          picks++;
+        end
+      end
+      plans.push_back(plan);
+
+      // The second job is loaded while the first runs, and starts when it ends
+      if (job == 1) begin
+        write_descriptors(plan);
+        jobs.push_back(plan);
+        write_start();
+        wait_jobs(40000);
+        check_after_jobs(plan, 7'b0000100);
+      end else begin
+        start_job(plan);
+        if (job == 2) begin
+          wait_jobs(40000);
+          check_after_jobs(plan, 7'b0000100);
+        end
+      end
+    end
+    foreach (plans[j])
+      for (int r = 0; r < RUN_COUNT; r++)
+        check((plans[j].reads[r] > 0) == plans[j].runs[r].present,
+              $sformatf("job %0d run %0d was read %0d times, present %0d", j, r, plans[j].reads[r], plans[j].runs[r].present));
+  endtask
+
   // Frames to every node and past the last one, registers, partial and
-  // back-to-back frames
-  task automatic test_ring_protocol();
+  // back-to-back frames, from the state after reset
+  task automatic ring_frames();
     logic [127:0] value;
     logic [143:0] frames[$];
-    job_plan plan;
-    shape s;
 
     ring.read(0, TOP_CONFIG, value);
     check(value == 128'(WAYS | (4 << 8)), $sformatf("TOP_CONFIG reads %0x", value));
@@ -1131,14 +1360,6 @@ module neuse_mrg_tb;
       check(ring.returned[2][143:16] == 128'hab && ring.returned[2][7:0] == 8'b1000_1000, "third back-to-back frame");
       check(ring.returned[3][143:16] == '0 && ring.returned[3][7:0] == 8'b0100_0000, "fourth back-to-back frame");
     end
-
-    s = new();
-    s.records_max = 10;
-    settings(96, 0, 1, 10, 90, 80);
-    plan = random_plan(s, 40, 0);
-    start_job(plan);
-    wait_jobs(40000);
-    check_after_jobs(plan, 7'b0000100);
   endtask
 
   // Long keys and values, prefix ties, keys of eight 0xFF bytes and a tie
@@ -1255,9 +1476,10 @@ module neuse_mrg_tb;
       "start_sweep":   test_start_sweep();
       "ring_reset":    test_ring_reset();
       "both_resets":   test_both_resets();
-      "ring_protocol": test_ring_protocol();
       "ties_long":     test_ties_long();
       "fill_bursts":   test_fill_bursts();
+      "late_beats":    test_late_beats();
+      "unwritten_runs": test_unwritten_runs();
       default:         fail({"unknown test ", test_name});
     endcase
     finish_bench();

@@ -120,6 +120,34 @@ module ring_agent (
     busy = 0;
   endtask
 
+  // Write frames sent with no gap between them, each checked as it comes back
+  task automatic write_batch(input int hop, input logic [7:0] addresses[$], input logic [127:0] values[$]);
+    logic [143:0] frames[$];
+    logic [143:0] back;
+    int waited;
+
+    if (busy)
+      fail("ring agent used by two processes at once");
+    busy = 1;
+    foreach (addresses[i])
+      frames.push_back(make_frame(1'b1, hop, addresses[i], values[i], 3'(i)));
+    returned.delete();
+    send_frames(frames);
+
+    waited = 0;
+    while (returned.size() < frames.size() && waited < nodes + 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    check(returned.size() == frames.size(), $sformatf("%0d of %0d write frames came back", returned.size(), frames.size()));
+    foreach (returned[i]) begin
+      back = returned[i];
+      check(back[143:8] == frames[i][143:8] && back[7:0] == (frames[i][7:0] | 8'h40),
+            $sformatf("write frame %0d to hop %0d address %02x came back as %02x %02x", i, hop, addresses[i], back[7:0], back[15:8]));
+    end
+    busy = 0;
+  endtask
+
   task automatic read(input int hop, input logic [7:0] address, output logic [127:0] result);
     access(1'b0, hop, address, 128'h0, result);
   endtask
