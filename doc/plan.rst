@@ -607,6 +607,31 @@ stage derives the exact outline in the same way from the trial netlist's
 own area, rounded to whole rows of 0.27 um and sites of 0.054 um. The
 outline is fixed at RTL freeze.
 
+The RTL is frozen. The frozen netlist has 11,125 um² of cells, flops
+counted as their scan twins, and 4,494 um² of banks, so the outline at 62%
+is 436 rows by 3,963 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - die (um)
+     - die area (um²)
+   * - ``merge_core``
+     - 214.002 x 117.720
+     - 216.162 x 119.880
+     - 25,913
+   * - ``neuse_mrg``
+     - 468.342 x 375.840
+     - 470.502 x 378.000
+     - 177,850
+
+The partition's band between the tiers is 50.45 um, wider than the 30.8 um
+above, because the netlist grew to 64,471 cells and the outline with it.
+The top's outline follows from the partition's, with channels of 11.50 um
+between the columns and 11.88 um between the rows, and the 100 um strip.
+
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
 

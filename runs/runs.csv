@@ -21,3 +21,7 @@ route-00,2026-12-23,merge_core,droute,16,90317,17703,,,,2849,2266,detailed route
 band-05,2026-12-23,merge_core,groute,16,,,-125.0,,,15818,,output pins at 0.35-0.50 and fill pins at 0.50-0.65 of the north edge with routability-driven placement; placed WNS -9.8; reverted
 band-06,2026-12-23,merge_core,groute,16,,,-135.5,,,5350,,routability-driven placement alone; placed WNS -51.1; reverted
 route-01,2026-12-23,merge_core,droute,16,,17673,-39.8,-353.7,0.0,3542,0,bank abstract with supply stripes clear of the pins; 1216 gcells over the adjusted capacity in the band and none over the real tracks; placed WNS -3.6
+route-02,2026-12-23,merge_core,final,16,85654,17682,0.0,0.0,0.0,3542,0,first final partition; repair on extracted wires took setup from -39.8 to 0.0; sign-off FAIL on electrical:port_buffers (184 ports with no buffer) and record
+route-03,2026-12-23,merge_core,final,16,,17677,-4.4,-4.4,0.0,3739,0,every port buffered and the outline frozen; 1202 band gcells over the adjusted capacity; one bank read enable at -4.4 ps by the flow's extraction
+top-route-01,2026-12-23,neuse_mrg,final,16,,,0.0,0.0,0.0,,0,top on partition views written without wire delay; flat timing then gave setup -226.3 ps and hold -76.1 ps at SS
+top-route-02,2026-12-23,neuse_mrg,final,16,,121746,0.0,0.0,0.0,249,0,top on views timed on extracted wires; own timing meets; flat timing setup -56.7 ps at SS and hold -17.9 ps at FF (listed)

@@ -1,0 +1,83 @@
+Final layouts and first sign-off
+================================
+
+Both levels were taken from the floorplan to GDS in one flow, with the repair on extracted wires as
+the last layout stage, and the sign-off command was run on the partition. Flat timing across both
+levels then found what the partition's views had hidden.
+
+Partition sign-off, first layout
+--------------------------------
+
+The first final partition (run route-02) passed 27 checks, slack among them, and failed two::
+
+    FAIL  electrical   12 of 13 items passed, 587 s
+            fail port_buffers: 184 ports meet logic with no buffer or pad between: fill_data[100], ...
+    SIGNOFF FAIL merge_core (not signed off): 27 passed; failed: electrical, record
+
+Placement now puts a buffer on every port. The ``record`` check wants ``runs/signoff.csv``, which is
+written by a whole run with ``--record``. The new placement (route-03) differs by the port buffers,
+and its repair stage left one endpoint at -4.4 ps by the flow's extraction::
+
+    [INFO RCX-0911] Round 3 kept: setup slack -9.450, total -18.620, hold slack 10.005
+    [INFO RCX-0972] New ways for late nets that went round (5): setup slack -4.399, total -4.399
+
+The path runs from the assembler's issue pointer through the bank read arbitration (30 cells) to
+the read enable of bank 1, whose clock is 112 ps ahead of the launching register so that the banks'
+50 ps input hold at FF is met by skew. A repair at high effort with a 10 ps margin ended at -7.2 ps.
+Sign-off's own extraction passes the same layout's slack in every mode and corner.
+
+Partition views without wire delay
+----------------------------------
+
+The abstract step extracted the routed partition but did not hand the parasitics to the timer, so
+its Liberty views gave every arc without wire delay. The top built on them (top-route-01) routed
+with 0 violations and met its own timing, but flat timing found::
+
+    func  SS  setup  -226.31  -84481.75  745
+    func  SS  hold    -76.13   -9570.37  220
+
+The partitions' registers were clocked 81 to 124 ps after the top's, and ``fill_ready`` left core 2
+about 638 ps after its clock pin where the slow view said 310 ps. The views are now timed on the
+extracted wires.
+
+Top on the corrected views
+--------------------------
+
+The top's clock stage also adds delay buffers at each partition's clock pin while the slow view's
+insertion delay puts the partition's registers more than 12 ps ahead of the top's mean (one or two
+buffers on each core). The rebuilt top (top-route-02) routed with 0 violations and met setup and
+hold on its own timing. Flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-01
+     - top-route-02
+   * - setup at SS (ps), endpoints
+     - -226.3, 745
+     - -56.7, 175
+   * - hold at SS (ps), endpoints
+     - -76.1, 220
+     - -15.8, 25
+   * - hold at FF (ps), endpoints
+     - -56.5, 310
+     - -17.9, 118
+   * - partitions' registers after the top's mean at SS (ps)
+     - 81 to 124
+     - 46 to 50
+
+The remaining setup misses run from the fill distributor's registers in the strip to the landing
+storage of the lower partitions, through eight buffers over the upper partitions on M6 and M7 and a
+two-cell input cone inside the partition. The hold misses are the top's read address ports, whose
+output budget counts from the mean clock arrival over every level's registers when the partitions
+are flat, so the partitions' later clock moves the reference. The clock stage measured the
+partitions as early on its estimated wires, and they came out late on extracted ones, so its delay
+buffers made the skew worse; the next round should balance the partition clock pins on extracted
+wires. The misses are listed in ``signoff/pending``.
+
+By the slow view's insertion delay (the midpoint of its earliest and latest clock tree path) the
+partitions' registers lie 2.1 to 6.5 ps after the top's mean at SS on the top's extracted wires
+(``make check-targets``), while flat timing puts their mean 46 to 50 ps after it. The midpoint of
+the view's two paths therefore falls about 40 ps short of the partition's mean register latency,
+and balancing by it leaves the partitions late.
