@@ -9,80 +9,105 @@ manager with 256-bit data, stages the merged output and sends it on a
 ring. The kit is ASAP7, and the core clock is 1.175 GHz (851 ps) at SS,
 0.63 V and 100 C.
 
-![Placed merge_core partition: sixteen banks in two tiers with the band between them](doc/images/merge_core_placed.png)
+![Routed neuse_mrg top: four merge_core partitions under the strip with the staging memories](doc/images/neuse_mrg_final.png)
 
-The design is not signed off. Both levels are synthesized at full size
-and placed on designed floorplans. The top routes clean on an earlier
-partition view; the partition stops at global route, where the band
-between its bank tiers is still over capacity.
+The design is not signed off. Both levels are routed to GDS with scan
+chains and clock trees, and the sign-off command has run on both. The RTL
+is frozen (see below). The open items are listed under Status and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the RTL and layout scripts of commit `c1d8910`, as
-rebuilt from a clean clone, unless the row names another run. Layout figures rest on the fakeram and fakeregfile
-abstracts, whose timing views are typical only, so they are estimates.
+Layout figures come from the flow at commit `ae888f6` (runs route-03 and
+top-route-02 in `runs/runs.csv`), sign-off figures from the runs named in
+the last column. They rest on the kit's fakeram and fakeregfile abstracts,
+whose timing views are typical only, so timing and power are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 851 ps | partition placed WNS -30.9 ps, TNS -593 ps | `runs/runs.csv` band-02 |
-| | | top placed on the placed partition's views: WNS 0.0 ps | clean build of the flow at `b4fa7b3` |
-| | | top routed on views of an earlier partition with its clock tree: WNS -0.28 ps at SS, hold +8.4 ps at FF | droute-02 (earlier RTL) |
-| ring clock | 10 ns, asynchronous | crossings bounded at 851 ps; early check passes | CI |
+| core clock at SS, partition | 851 ps | sign-off slack passes in every mode and corner; the flow's own extraction leaves one bank read enable at -4.4 ps (listed) | sign-off of route-03 |
+| core clock at SS, top | 851 ps | top on the partition views: WNS 0.0 ps, hold 0.0 ps at FF | top-route-02 |
+| flat timing across both levels | no negative slack | setup -56.7 ps at SS (175 endpoints into the lower partitions' landing storage), hold -17.9 ps at FF on read address ports (listed) | `make flat-timing` on top-route-02 |
+| ring clock | 10 ns, asynchronous | crossings pass at both levels | sign-off |
 | records per 1,000 cycles | 200 per core, 800 at top | 200.0 per core, 802 at top | bench workload runs |
-| instances | about 60,000 per core, 30,000 top | 64,471 per core (WAYS = 16), 18,545 top logic | band-02, synth-04 |
-| SLVT share | at most 32% | 15.9% per core, 1.9% top, at synthesis | synth-01, synth-04 |
-| partition utilization | 62% | 64.8% placed (61.5% to 66% accepted by the floorplan check) | band-02 |
-| partition outline | about twice as wide as tall | 214.0 x 117.7 um core (1.82 : 1) | band-02 |
-| channels between partitions | at most 12 um | 11.39 um and 9.99 um | top floorplan |
-| pin sides and order | AXI on north, bytes alternating; ring, clocks, scan on west | floorplan check passes | CI |
-| partition layers | M1 to M5 | placement and grid on M1 to M5 | floorplan check |
-| bank-channel global route | no overflow | 2,414 tracks over 25%-adjusted capacity, 970 in the band; 0 edges short of real tracks | band-02 |
-| port-register skew | 5% of the period | partition +18.5 ps at the tree, +43.1 ps at global route | cts-03, groute-02 (earlier RTL) |
-| static IR drop | 2% per rail | not yet measured | |
-| scan | eight clk chains and one ring_clk chain per partition, nine at top | stitched by location; one partition chain broken (listed); shift simulation not yet written | band-02 |
+| instances | about 60,000 per core, 30,000 top | 64,471 per core at synthesis (WAYS = 16), 85,654 routed; 18,545 top logic at synthesis | synth-01, synth-04, route-02 |
+| SLVT share | at most 32% | 17.2% partition, 6.3% top, routed | `make check-targets` |
+| partition utilization | 62% | outline at 62% of the frozen netlist; 65.1% placed, 70.2% routed (listed) | route-03 |
+| partition outline | about twice as wide as tall | core 214.002 x 117.720 um (1.82 : 1), die 216.162 x 119.880 um | frozen |
+| top outline | | core 468.342 x 375.840 um, die 470.502 x 378.000 um | frozen |
+| channels between partitions | at most 12 um | 11.50 um between columns, 11.88 um between rows | `make check-targets` |
+| pin sides and order | AXI on north, bytes alternating; ring, clocks, scan on west | all pins on their edges, 622 north pins in file order, 64 bytes alternating | `make check-targets` |
+| layers | partitions M1 to M5, top M1 to M7 | sign-off routing check passes at the partition | sign-off |
+| bank-channel global route | no overflow | 1,202 gcells in the band over the 25%-adjusted capacity, none over the real tracks; detailed routing closes with 0 violations (listed) | route-03 |
+| router violations | none | 0 at both levels | route-03, top-route-02 |
+| port-register skew | within 5% of the period | partition -12.1 to +18.8 ps, top -23.5 to -3.6 ps at SS | flat timing, repair stage |
+| partition clock pins | balanced by the views' insertion delay | +2.1 to +6.5 ps at SS by the views; 46 to 50 ps late by flat timing | `make check-targets`, `make flat-timing` |
+| static IR drop | 1.2% partition, 0.8% top | partition passes | sign-off |
+| scan | eight clk chains and one ring_clk chain per partition, nine at top | all chains whole; every chain shifts a pattern through at both levels | `make scan-sim-core`, `make scan-sim-top` |
+| coverage | 90% of lines and branches | partition passes | sign-off |
+| mutants | 85% of 30 | 27 of 30 at each level | `runs/mutants.rst` |
+
+## RTL freeze
+
+The RTL is frozen at commit `a94f4ab`. The partition outline was derived
+from that netlist at 62% utilization and is kept by the floorplan's
+`frozen_outline` setting; the top's outline follows from it. Later RTL
+changes need a reason from a report, a review or a failing test, and the
+outlines do not move.
 
 ## Status
 
 Closed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`) and the review
-  table (`doc/design_review.rst`).
-- RTL of both levels, the reference model and both self-checking benches;
-  lock, design and bench pass at both levels, and mutants at the
-  partition.
-- Synthesis at full size, proved equal to the RTL; `WAYS` = 16.
-- Floorplan, pins, power grid, scan swap and stitching, and placement at
-  both levels; the early sign-off check passes on both placed layouts.
-- Clock tree, routing and the GDS stream scripts; the top routed with no
-  router violation on an earlier partition.
+- Specification (`doc/plan.rst`, `doc/interface.rst`), the review table
+  (`doc/design_review.rst`) and the integration notes
+  (`doc/integration.rst`).
+- RTL of both levels, the reference model and both self-checking benches.
+- Synthesis at full size, proved equal to the RTL; the routed netlist of
+  each level proved equal to the RTL.
+- Floorplan, pins, power grid, scan, placement, clock tree, global and
+  detailed routing, repair on extracted wires and GDS at both levels, and
+  the hand-off views (`make handoff`).
+- The project's own checks, each seen to fail on its own bad input: the
+  floorplan check, the target check, the scan shift simulation, the
+  four-state reset check, flat timing and the routed equivalence proof.
 
-Open (also in `signoff/pending`):
+Open (each with its figure in `signoff/pending`):
 
-- The top's mutants: 22 of 30 caught against the 85% bar.
-- Scan chain 4 of the partition breaks after the reset synchronizer's
-  output flop, leaving 1,690 flops on no whole chain.
-- The partition's band between the bank tiers still overflows at global
-  route, so neither level has a final layout, GDS or sign-off run.
-- Scan shift simulation, four-state reset check, flat timing, IR drop,
-  coverage and the target scripts of the sign-off stage are not written.
-- No directed run yet for review findings R10, R11 (needs `WAYS` = 8),
-  R18 and R20; see the review table.
+- Flat timing across the hierarchy misses by 56.7 ps of setup at SS and
+  17.9 ps of hold at FF, on paths that the top's own timing on the
+  partition views meets; the views and the top's clock tree need another
+  round.
+- The partition's band overflows at global route against the 25%-adjusted
+  capacity, though detailed routing closes.
+- The partition's routed utilization is 70.2% against 62%, from the clock
+  tree and about 9,000 hold buffers.
+- Two partition mutants survive with no judgement (see `runs/mutants.rst`).
+- The locked `cells` limits are twice the specification's estimates.
+- No directed run for review finding R11, which needs `WAYS` = 8; see
+  the review table.
+- The ECO revision has not been started.
 
 ## Building and testing
 
 The project needs the sign-off command `signoff` (1.6d), the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator
-and the four tools named in `tools/README.rst`, which also says which
-tool runs each step.
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout,
+Verilator and the four tools named in `tools/README.rst`, which also says
+which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, both levels through placement, the macro and supply check, the floorplan check, each check's failing case, and the early sign-off check on each placed DEF |
+| `make ci` | the test command: lock, design, bench, mutants and coverage at both levels beside the flow at full size to the final layout of both levels, then every own check with its failing case and the early sign-off check on each placed DEF |
+| `make signoff` | both levels to GDS and hand-off views, the sign-off command on each level, then the own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make bench` | every bench run in both simulators |
 | `make synth-core`, `make synth-top` | synthesis |
-| `make equiv-core`, `make equiv-top` | equivalence of the synthesized netlist and the RTL |
-| `make place-core`, `make place-top` | layout through detailed placement |
-| `make merge_core-groute`, `make neuse_mrg-droute` | later layout stages |
+| `make <level>-<stage>` | one layout stage and those before it (floorplan, pins, grid, scan_swap, global, scan_stitch, place, cts, groute, droute, repair) |
+| `make check-floorplan`, `make check-targets` | floorplan and target checks |
+| `make scan-sim-core`, `make scan-sim-top`, `make xcheck-core`, `make xcheck-top` | scan shift simulation and four-state reset check |
+| `make flat-timing` | flat timing across the hierarchy |
+| `make equiv-final-core`, `make equiv-final-top` | routed netlists against the RTL |
+| `make pictures` | layout pictures in `doc/images/` |
 
 CI runs `.ci/run`, which calls `make ci`. Build results go under `build/`.
 
@@ -91,14 +116,15 @@ CI runs `.ci/run`, which calls `make ci`. Build results go under `build/`.
 | folder | content |
 |---|---|
 | `rtl/` | RTL: `common/` (package, wrappers, ring node, crossing), `core/`, `top/` |
-| `sim/models/` | behavioural models of the memory macros and the clock gate cell |
+| `sim/` | models of the memory macros and the clock gate cell, scan and reset-check benches |
 | `tb/` | reference model and benches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages and each level's settings |
-| `scripts/` | pin order, floorplan check, GDS stream |
+| `scripts/` | pin order, bank abstract, floorplan and target checks, scan chains, flat timing, GDS stream |
+| `mk/` | make rules of the own checks |
 | `tools/` | everything that names a tool |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | run table and run records |
-| `doc/` | plan, interface, review |
+| `doc/` | plan, interface, review, integration notes, pictures |
 | `tests/cases/` | inputs of the project's own check tests |
