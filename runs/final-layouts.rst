@@ -81,3 +81,37 @@ partitions' registers lie 2.1 to 6.5 ps after the top's mean at SS on the top's 
 (``make check-targets``), while flat timing puts their mean 46 to 50 ps after it. The midpoint of
 the view's two paths therefore falls about 40 ps short of the partition's mean register latency,
 and balancing by it leaves the partitions late.
+
+Whole sign-off runs
+-------------------
+
+Both levels were run whole on the layouts of commit ``d369df2`` (partition route-03, top
+top-route-02), the partition first, each with ``--record``, which wrote ``runs/signoff.csv``.
+
+Partition::
+
+    PASS  electrical   13 of 13 items passed, 520 s
+    PASS  slack        36 of 36 items passed, 523 s
+    PASS  ir           2 of 2 items passed, 1417 s
+    SIGNOFF PASS merge_core: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its own extraction gives setup +4.2 ps and hold +6.1 ps, where the flow's extraction left the bank
+read enable at -4.4 ps. Power on the workload is 138.1 mW.
+
+Top::
+
+    FAIL  equiv        5 of 6 items passed, 352 s
+            fail macros: 9 of 2460 macro inputs differ from the synthesised netlist: u_core0/scan_in[0], ...
+    FAIL  slack        34 of 36 items passed, 3636 s
+            fail setup/func/SS: -0.003363 ns (at least 0), u_fill.g_entry[0].value[99]$_DFF_P_/QN to u_core2/fill_data[85]
+            fail min_period/func/SS: -0.004376 ns (at least 0), u_core0/clk; 4 of 4 endpoints miss
+    FAIL  ir           0 of 2 items passed, 4228 s
+            fail drop/VDD: 4.7371 % (at most 0.8), 33.2 mV at u_core2 (349.12, 75.06)
+    PASS  drc          3 of 3 items passed, 5786 s
+    SIGNOFF FAIL neuse_mrg (not signed off): 24 passed; failed: equiv, rtl, ir, slack, levels
+
+``levels`` failed only because the partition's run was still going; a run of ``--only levels``
+after the partition passed gives ``PASS  levels  1 of 1 items passed``. The top's power on the
+workload is 598.9 mW. Each miss stands in ``signoff/pending`` with its figure: the scan entry into
+``u_core0`` against the equivalence checks as a limit of the configuration (the routed proof stands
+in), and the slack and drop as open work. The top's run took 97 minutes at ``-j 4``.

@@ -11,22 +11,26 @@ ring. The kit is ASAP7, and the core clock is 1.175 GHz (851 ps) at SS,
 
 ![Routed neuse_mrg top: four merge_core partitions under the strip with the staging memories](doc/images/neuse_mrg_final.png)
 
-The design is not signed off. Both levels are routed to GDS with scan
-chains and clock trees, and the sign-off command has run on both. The RTL
-is frozen (see below). The open items are listed under Status and in
-`signoff/pending`.
+The partition `merge_core` is signed off (SIGNOFF PASS); the top
+`neuse_mrg` is not (SIGNOFF FAIL on equivalence at the scan entry of
+`u_core0`, 3.4 ps of setup, 4.4 ps of minimum period and the static drop).
+Both levels are routed to GDS with scan chains and clock trees, and the
+RTL is frozen (see below). The open items are listed under Status and in
+`signoff/pending`; `runs/final-layouts.rst` holds excerpts of both
+sign-off reports.
 
 ## Targets and results
 
-Layout figures come from the flow at commit `ae888f6` (runs route-03 and
-top-route-02 in `runs/runs.csv`), sign-off figures from the runs named in
-the last column. They rest on the kit's fakeram and fakeregfile abstracts,
+Layout figures come from the flow at commit `d369df2` (runs route-03 and
+top-route-02 in `runs/runs.csv`, reproduced by a CI rehearsal on a clean
+clone), sign-off figures from whole runs of the sign-off command on those
+layouts (`runs/signoff.csv`). They rest on the kit's fakeram and fakeregfile abstracts,
 whose timing views are typical only, so timing and power are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, partition | 851 ps | sign-off slack passes in every mode and corner; the flow's own extraction leaves one bank read enable at -4.4 ps (listed) | sign-off of route-03 |
-| core clock at SS, top | 851 ps | top on the partition views: WNS 0.0 ps, hold 0.0 ps at FF | top-route-02 |
+| core clock at SS, partition | 851 ps | sign-off: setup +4.2 ps, hold +6.1 ps; the flow's own extraction leaves one bank read enable at -4.4 ps (listed) | sign-off of route-03 |
+| core clock at SS, top | 851 ps | sign-off: setup -3.4 ps on 2 endpoints, minimum period -4.4 ps at the partitions' clock pins, hold +8.7 ps (listed) | sign-off of top-route-02 |
 | flat timing across both levels | no negative slack | setup -56.7 ps at SS (175 endpoints into the lower partitions' landing storage), hold -17.9 ps at FF on read address ports (listed) | `make flat-timing` on top-route-02 |
 | ring clock | 10 ns, asynchronous | crossings pass at both levels | sign-off |
 | records per 1,000 cycles | 200 per core, 800 at top | 200.0 per core, 802 at top | bench workload runs |
@@ -37,14 +41,14 @@ whose timing views are typical only, so timing and power are estimates.
 | top outline | | core 468.342 x 375.840 um, die 470.502 x 378.000 um | frozen |
 | channels between partitions | at most 12 um | 11.50 um between columns, 11.88 um between rows | `make check-targets` |
 | pin sides and order | AXI on north, bytes alternating; ring, clocks, scan on west | all pins on their edges, 622 north pins in file order, 64 bytes alternating | `make check-targets` |
-| layers | partitions M1 to M5, top M1 to M7 | sign-off routing check passes at the partition | sign-off |
+| layers | partitions M1 to M5, top M1 to M7 | sign-off routing check passes at both levels | sign-off |
 | bank-channel global route | no overflow | 1,202 gcells in the band over the 25%-adjusted capacity, none over the real tracks; detailed routing closes with 0 violations (listed) | route-03 |
 | router violations | none | 0 at both levels | route-03, top-route-02 |
 | port-register skew | within 5% of the period | partition -12.1 to +18.8 ps, top -23.5 to -3.6 ps at SS | flat timing, repair stage |
 | partition clock pins | balanced by the views' insertion delay | +2.1 to +6.5 ps at SS by the views; 46 to 50 ps late by flat timing | `make check-targets`, `make flat-timing` |
-| static IR drop | 1.2% partition, 0.8% top | partition passes | sign-off |
+| static IR drop | 1.2% partition, 0.8% top | partition passes; top 4.74% at u_core2's supply terminal (listed) | sign-off |
 | scan | eight clk chains and one ring_clk chain per partition, nine at top | all chains whole; every chain shifts a pattern through at both levels | `make scan-sim-core`, `make scan-sim-top` |
-| coverage | 90% of lines and branches | partition passes | sign-off |
+| coverage | 90% of lines and branches | 100% and 99.5% partition, 99.8% and 99.4% top | sign-off, `runs/mutants.rst` |
 | mutants | 85% of 30 | 27 of 30 at each level | `runs/mutants.rst` |
 
 ## RTL freeze
@@ -74,6 +78,16 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
+- The top's static drop is 4.74% against 0.8%, worst at the supply
+  terminal of `u_core2`, where the partition's 138.1 mW is drawn.
+- The top misses setup by 3.4 ps on two fill data bits into core 2 and
+  the minimum period by 4.4 ps at the partitions' clock pins, from the
+  partition's own worst path.
+- The sign-off command's equivalence checks count the top chains' entry
+  into `u_core0` as changed block inputs, since its configuration can list
+  only ports as rewired; the routed proof (`make equiv-final-top`) stands
+  in.
+
 - Flat timing across the hierarchy misses by 56.7 ps of setup at SS and
   17.9 ps of hold at FF, on paths that the top's own timing on the
   partition views meets; the views and the top's clock tree need another
@@ -82,6 +96,8 @@ Open (each with its figure in `signoff/pending`):
   capacity, though detailed routing closes.
 - The partition's routed utilization is 70.2% against 62%, from the clock
   tree and about 9,000 hold buffers.
+- The flow's own extraction leaves the partition 4.4 ps short on one bank
+  read enable, which sign-off's extraction passes.
 - Two partition mutants survive with no judgement (see `runs/mutants.rst`).
 - The locked `cells` limits are twice the specification's estimates.
 - No directed run for review finding R11, which needs `WAYS` = 8; see
