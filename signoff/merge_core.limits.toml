@@ -33,3 +33,9 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 200
+
+# Outline at RTL freeze: 62% utilization, about twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 25913.0
+max = 25914.0

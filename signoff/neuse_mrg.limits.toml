@@ -61,3 +61,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 800
+
+# Outline at RTL freeze: the 2 x 2 partition array with its channels and the north strip
+[[goal]]
+figure = "die_area_um2"
+min = 177849.0
+max = 177851.0
