@@ -24,6 +24,14 @@ SIM_VERSION = $(SIM) --version
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+SIM_THREADS := 4
+
+# $(call simulate_pinned,FILE_LIST,TOP,SEED)
+simulate_pinned = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# $(call random_start,MODULE,SEED): MODULE starts from a random two-state value
+random_start = --two-state=random:$(2) --two-state-module $(1)
+
 # EQUIVALENCE
 EQUIV := eqcheck
 EQUIV_VERSION = $(EQUIV) --version
