@@ -573,6 +573,58 @@ module merge_core_tb;
     check(records == '0, $sformatf("CORE_RECORDS after rst_n is %0d", records));
   endtask
 
+  // Every record after the first starts at byte 22 of a beat, so the last key byte of its prefix
+  // lies in the next beat. Keys share their first seven bytes and interleave across the ways at
+  // byte 7, so a prefix taken before that beat is written breaks the order.
+  function automatic void beat_edge_runs(int records, ref run_input job_runs[$]);
+    bytes_t stem;
+    bytes_t key;
+    stem = workload.random_bytes(7, 0);
+    stem[0] = 8'h80;
+    job_runs.delete();
+    for (int w = 0; w < WAYS; w++) begin
+      job_runs.push_back(workload.empty_run());
+      key = {8'h01, 8'(w), workload.random_bytes(6, 0)};
+      workload.append_record(job_runs[w], key, 22 - 3 - key.size());
+      for (int i = 0; i < records; i++) begin
+        key = {stem, 8'(i * WAYS + w), workload.random_bytes(8, 0)};
+        workload.append_record(job_runs[w], key, 32 - 3 - key.size());
+      end
+      workload.close_run(job_runs[w]);
+    end
+  endfunction
+
+  // Odd ways absent and every even way's first key with a prefix of eight zero bytes. Right after
+  // reset an absent way's head also shows a zero prefix, which must not count as a tie.
+  function automatic void zero_prefix_runs(ref run_input job_runs[$]);
+    bytes_t key;
+    shape s;
+    s = new();
+    s.records_max = 12;
+    s.ones_percent = 0;
+    job_runs.delete();
+    for (int w = 0; w < WAYS; w++) begin
+      if (w % 2 == 1) begin
+        job_runs.push_back(workload.empty_run());
+        continue;
+      end
+      workload.keys.delete();
+      key = {8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      key = {key, workload.random_bytes(workload_rng.range(0, 6), 0)};
+      workload.keys.push_back(key);
+      repeat (workload_rng.range(1, 12)) begin
+        key = workload.make_key(s);
+        key[0] = key[0] | 8'h01;
+        workload.keys.push_back(key);
+      end
+      workload.sort_keys();
+      job_runs.push_back(workload.empty_run());
+      foreach (workload.keys[i])
+        workload.append_record(job_runs[w], workload.keys[i], workload_rng.range(0, 20));
+      workload.close_run(job_runs[w]);
+    end
+  endfunction
+
   // TESTS
   task automatic test_workload();
     run_input job_runs[$];
@@ -728,6 +780,8 @@ module merge_core_tb;
   task automatic test_ones_prefix();
     run_input job_runs[$];
     settings(96, 0, 1, 10, 90, 80);
+    zero_prefix_runs(job_runs);
+    run_job(job_runs, 0, 40000);
     repeat (3) begin
       workload.ones_runs(WAYS, job_runs);
       run_job(job_runs, 0, 40000);
@@ -757,6 +811,8 @@ module merge_core_tb;
     // whose order rests on the last two bytes of the prefix
     settings(20, 0, 1, 95, 100, 100);
     workload.near_prefix_runs(WAYS, 40, 60, job_runs);
+    run_job(job_runs, 0, 80000);
+    beat_edge_runs(256 / WAYS - 1, job_runs);
     run_job(job_runs, 0, 80000);
   endtask
 
@@ -835,6 +891,36 @@ module merge_core_tb;
     settings(96, 0, 1, 10, 90, 60);
     random_job(job_runs, s, 10, 0);
     run_job(job_runs, 0, 60000);
+    status_through_reset();
+  endtask
+
+  // Status copy through the end of rst_n. Each step first ends a short job, so that the crossing
+  // holds DONE and a record count, then reads CORE_STATUS at an offset from the pin's rise. The
+  // register is sampled three ring cycles after the read starts, and must show the state after
+  // reset at every offset.
+  task automatic status_through_reset();
+    run_input job_runs[$];
+    shape s;
+    logic [127:0] value;
+    s = new();
+    s.records_min = 1;
+    s.records_max = 3;
+    s.long_value_percent = 0;
+    settings(96, 0, 1, 0, 100, 100);
+    for (int offset = 3; offset <= 12; offset++) begin
+      random_job(job_runs, s, 50, 0);
+      run_job(job_runs, 0, 4000);
+      fork
+        core_reset(RESET_MIN_NS);
+        begin
+          #(RESET_MIN_NS + 10.0 * (offset - 3));
+          ring.read(0, CORE_STATUS, value);
+        end
+      join
+      abandon_job();
+      check(value == '0, $sformatf("CORE_STATUS read %0d ring cycles after rst_n rose is %05x, not the state after reset",
+                                   offset, value[17:0]));
+    end
   endtask
 
   // The ring's frames first, then ring_rst_n alone: the job runs on, ring

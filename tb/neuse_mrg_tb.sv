@@ -381,7 +381,7 @@ module neuse_mrg_tb;
       fail($sformatf("read of %010x for a job that is not the running one", m_axi_araddr));
       return;
     end
-    if (!(plan.runs[run].present || plan.optional_run[run]) || run >= RUN_COUNT) begin
+    if (run >= RUN_COUNT || !(plan.runs[run].present || plan.optional_run[run])) begin
       fail($sformatf("read for run %0d, which is absent", run));
       return;
     end
@@ -1362,6 +1362,43 @@ module neuse_mrg_tb;
     end
   endtask
 
+  // Run r goes to core r / WAYS and way r % WAYS, which the ARID check and the core models
+  // follow. Every run with r % 16 of 8 or more is present, since those runs had no bank when the
+  // map was fixed at 16 ways. Below 16 ways, valid descriptors of the runs from 4 * WAYS to 63
+  // are written for the first job: none may be read, DESC_ERROR is set, and the next job on the
+  // same memory finds their valid bits cleared.
+  task automatic test_run_map();
+    job_plan plan;
+    run_input runs[$];
+    shape s;
+    int desc_error;
+    s = new();
+    s.records_min = 3;
+    s.records_max = 10;
+    s.long_value_percent = 5;
+    settings(96, 0, 1, 10, 90, 80);
+
+    // A wrong value here is the check's failing case
+    desc_error = RUN_COUNT < DESC_RUNS;
+    void'($value$plusargs("desc_error=%d", desc_error));
+
+    for (int job = 0; job < 3; job++) begin
+      runs.delete();
+      for (int r = 0; r < RUN_COUNT; r++)
+        runs.push_back(r % 16 >= 8 ? workload.random_run(s) : workload.empty_run());
+      plan = listed_plan(runs);
+      write_descriptors(plan);
+      if (job == 0)
+        for (int r = RUN_COUNT; r < DESC_RUNS; r++)
+          ring.write(0, 8'(r), {1'b1, 31'h0, 32'(choices.range(1, 5000)), 24'h0, run_base(plan.region, r)});
+      jobs.push_back(plan);
+      write_start();
+      wait_jobs(60000);
+      check_after_jobs(plan, (job == 0 && desc_error != 0) ? 7'b0100100 : 7'b0000100);
+      write_clear();
+    end
+  endtask
+
   // Long keys and values, prefix ties, keys of eight 0xFF bytes and a tie
   // that reads into a refilled quarter, one kind per core
   task automatic test_ties_long();
@@ -1480,6 +1517,7 @@ module neuse_mrg_tb;
       "fill_bursts":   test_fill_bursts();
       "late_beats":    test_late_beats();
       "unwritten_runs": test_unwritten_runs();
+      "run_map":       test_run_map();
       default:         fail({"unknown test ", test_name});
     endcase
     finish_bench();
