@@ -99,7 +99,8 @@ First review
      - The exhausted bit of R4, and the resolver never starts against an
        exhausted entry.
      - ``merge_core_tb +test=ones_prefix``, keys that begin with eight 0xFF
-       bytes in runs that end at different times
+       bytes in runs that end at different times, and keys that begin
+       with eight zero bytes beside runs that are absent right after reset
    * - R9
      - A valid descriptor of length 0 issues no read, so its leaf waits
        for ever. An SLVERR beat parses as key length 0. A length that cuts
@@ -131,8 +132,12 @@ First review
      - Run ``r`` goes to core ``r / WAYS``, way ``r % WAYS``. A valid
        descriptor beyond ``4 * WAYS`` runs is ignored and sets
        ``DESC_ERROR``.
-     - not run: it needs a build at ``WAYS`` = 8, since at 16 every
-       descriptor maps to a way
+     - ``make bench-ways8``, both testbenches built from a copy of the
+       package at ``WAYS`` = 8 with every listed run, and
+       ``neuse_mrg_tb +test=run_map``, in which every run with ``r % 16``
+       of 8 or more is checked by its ARID and its core's output, and
+       valid descriptors of runs 32 to 63 are never read and set
+       ``DESC_ERROR``
    * - R12
      - A landing-slot valid bit behind a clock gate that only the beat
        strobe enables keeps its power-up value through reset, and a
@@ -163,7 +168,8 @@ First review
        of the record after its lookahead.
      - ``merge_core_tb +test=workload`` (records of 5 to 24 bytes with keys from 1 byte, at random alignments; not every alignment is enforced), a streak of every record
        length up to 24 bytes at every byte alignment, at five cycles per
-       record
+       record, and ``merge_core_tb +test=fill_bursts``, records whose
+       prefix ends in a beat not yet written
    * - R15
      - All four cores free quarters together. The request path adds about
        12 cycles and the third and fourth bursts return 16 and 24 cycles
@@ -250,3 +256,159 @@ Second review
      - The fields carry the eight raw bytes after the header, and only the
        tree's compare copy is zero-padded.
      - ``merge_core_tb +test=workload`` (records of 5 to 24 bytes with keys from 1 byte, at random alignments; not every alignment is enforced)
+
+Internal-key ECO
+----------------
+
+The plan of the internal-key change and its interface section were
+reviewed in the same way, from the requirements and those two documents
+alone. A test named here is one of the change's testbench
+(``eco/tb.patch``), with ``+eco``, on the patched sources. Where none
+exists yet, the column says which test is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * -
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - E1
+     - The only in-budget figure (+63 gates) comes from resynthesizing
+       ``tie_resolver`` and ``core_regs``. Taking the resynthesized
+       resolver into the frozen netlist replaces its byte shifters, about
+       900 cells against 400 instances, and if synthesis folded the lane
+       clear into each bit, the user-lane clear alone costs up to 128
+       gates.
+     - major
+     - The layout change now edits the frozen netlist at named cut points, with
+       the clear moved to the outputs of ``common`` (and the RTL patch
+       rewritten to match) if no per-lane net exists. The netlist edit's
+       cells and flops and the instances that ECO placement adds or moves
+       are recorded before sign-off. The synthesis figures are background.
+     - The layout change's run record and its equivalence check; not yet
+       run
+   * - E2
+     - The bit is written to 1 while the core is idle. A synchronizer
+       behind a clock gate that opens only during ties keeps 0, and the
+       next job runs raw while the bit reads back 1.
+     - major
+     - The plan names each new flop's clock (the register on
+       ``ring_clk``, the other three on ``clk``) and requires an ungated
+       leaf for all four. The layout change's script must trace each clock
+       pin to its root and fail on a clock gate. Synthesis has all four on the
+       roots.
+     - ``neuse_mrg_tb +test=internal_keys``, whose writes to the four
+       cores in turn leave the first cores idle for hundreds of ``clk``
+       cycles before ``START``. A gate would show only on the ECO netlist,
+       where it is not yet run.
+   * - E3
+     - Phase 5 is the first use of code 5. A decode written as
+       ``phase != 4`` fires in phase 5, and a read or latch there would
+       compare the wrong word in the 20-byte case whose trailers differ at
+       byte 12.
+     - major
+     - Every phase decode of the base resolver is listed in the plan with
+       its value in phase 5. Only the phase advance (``phase != 4``) fires,
+       and the patch already writes it as ``phase < 4``. Reads and latches
+       decode phases 0 to 3 and stay idle, so the patch needs no change.
+     - ``merge_core_tb +test=internal_order``, whose trailer pairs with
+       user parts of 12 to 15 bytes put the first trailer difference in
+       lanes 4 to 7 of the last user chunk (the 20-byte case among them)
+   * - E4
+     - Bit 0 arrives in data byte 2, 15 ring cycles before the register
+       loads with the last byte, and the base partition has no
+       ``reg_write`` flop. A fifth flop or an unplanned cone would be
+       needed to hold it.
+     - minor
+     - The ring node's ``data_shift`` carries every data byte of the frame,
+       so at the last byte bit 0 sits in ``u_regs.u_node.data_shift[8]``,
+       which the frozen netlist keeps. The patch loads the register from it
+       with the unregistered strobe term, about 6 cells and no flop.
+     - ``merge_core_tb +test=internal_control``: all ones reads back 1,
+       all ones but bit 0 reads back 0, and bit 0 alone reads back 1
+   * - E5
+     - After a write of 1 and a pending ``START``, ``ring_rst_n`` clears
+       the bit while job 1 runs. The spec promised the new mode to job 2,
+       which runs raw.
+     - minor
+     - The interface section excepts a ``ring_rst_n`` between the write
+       and the job's start, and the resets tables have a pending-start
+       row.
+     - Needed at the top: a write of 1, a pending start, then
+       ``ring_rst_n`` before the running job ends, and the pending job
+       raw; not in the testbench, not yet run
+   * - E6
+     - A write while a start is pending acts "if it reaches the core before
+       that job starts", which cannot be seen at the top's ports.
+     - minor
+     - The interface section now has a table of the two meetings, with the
+       order free for a pending start and for a ``job_start`` on the first
+       to third ``clk`` edge after the write, and states that every job
+       runs wholly in one mode.
+     - ``merge_core_tb +test=internal_control`` (``job_start`` on the
+       second to sixth edge after the write, either mode but whole before
+       the fourth) and ``neuse_mrg_tb +test=internal_keys`` (a write while
+       a start is pending)
+   * - E7
+     - The fourth-edge latency needs the path from the register to the
+       first synchronizer flop inside one ``clk`` period, and a crossing
+       cut by clock groups would leave it unconstrained.
+     - minor
+     - No new constraint. The partition's functional constraints already
+       bound every ``clk`` and ``ring_clk`` crossing in both directions
+       with ``set_max_delay -ignore_clock_latency 851``, and this path is
+       one of them. The plan says so.
+     - The ECO's timing sign-off; not yet run
+   * - E8
+     - The synchronizer flops have no reset, against the base rule that
+       every crossing is reset from both sides, and after ``rst_n`` alone
+       at power-up the bit and the first job's compare are unknown.
+     - minor
+     - The interface section states the exception (no reset, follows the
+       register within 3 ``clk`` cycles) and requires ``ring_rst_n``
+       before the first job.
+     - ``merge_core_tb +test=internal_control`` starts from a random
+       state and expects the bit at 0 after both resets. Needed: a
+       four-state run with no unknown decision in the first job; not yet
+       run
+   * - E9
+     - For two 16-byte keys (``limit = 8``) the end-of-user rule and the
+       trailer-only rule both match and give 15 or 14 cycles. At
+       ``limit = 16`` phase 5 repeats the phase-4 compare.
+     - minor
+     - The plan writes the end-of-user case for equal lengths as
+       ``8 < limit <= 16`` and gives the trailer-only rule precedence, as
+       the RTL does. The cycle at ``limit = 16`` is kept, because ties have
+       no rate requirement and skipping it needs another test in the
+       sequence.
+     - ``merge_core_tb +test=internal_order`` (16-byte pairs, and 16
+       against 17 and 30 bytes)
+   * - E10
+     - The plan does not say which chains the four flops join, so the
+       scan shift simulation cannot know the new lengths.
+     - minor
+     - The register joins chain 8 and the ``clk`` flops one of chains 0
+       to 7. The layout change's script must report each flop's chain and
+       position, and the chains are traced again from the ECO layout.
+     - The scan shift simulation on the ECO netlist; not yet run
+   * - E11
+     - A copy that leaves the last user byte out of the first compare
+       passes the bench's internal-key runs, and the jobs of the seeded
+       runs are not in the bench.
+     - minor
+     - The plan lists the compare, register and reset cases that the
+       change's testbench must contain, including the cyclic short-key
+       job checked only for every record once and each run in order.
+     - ``merge_core_tb +test=internal_order`` and
+       ``+test=internal_control``, ``neuse_mrg_tb +test=internal_keys``.
+       The cases of E5 and E8 are still missing.
+   * - E12
+     - "A job that holds such a pair" reads as if a pair among another
+       core's runs counted.
+     - minor
+     - The interface section says "among the runs of that core".
+     - ``merge_core_tb +test=internal_order`` (the cyclic short-key job,
+       checked for every record once and each run in order)

@@ -674,3 +674,154 @@ steady state. The workload has records of up to 24 bytes with distinct
 from the address handshake to the first beat, with bursts returned in
 request order at one beat a cycle. The testbench prints it as ``FIGURE
 records_per_kcycle N``. A core must reach 200 and the top 800.
+
+Internal-key revision
+---------------------
+
+The ECO revision of the core adds a compare mode for internal keys, which
+end in an 8-byte sequence trailer. The base revision does not have it:
+there, bit 0 of ``CORE_CTRL`` stays reserved, reads as 0 and ignores
+writes, and this section does not apply. Everything else in this note
+holds for both revisions.
+
+CORE_CTRL in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - reset
+     - description
+   * - 0
+     - ``INTERNAL_KEYS``
+     - 0
+     - 1 selects the internal-key order for the next job, 0 the raw order
+   * - 127:1
+     - reserved
+     - 0
+     - read as 0, writes ignored
+
+A read returns the value last written. ``ring_rst_n`` clears the bit, and
+``rst_n`` alone leaves it as it was. A write while ``rst_n`` is low is
+taken.
+
+The core takes the bit when a job starts and keeps it to the end of that
+job, so every job runs wholly in one mode. A write during a job therefore
+acts from the next job, and a ``ring_rst_n`` during a job leaves that job
+in its mode. At the top, a job started by a ``START`` frame sent after
+the ``CORE_CTRL`` write uses the new value, unless ``ring_rst_n`` is
+asserted between the write and the start of that job. A pending start
+(see Job control) takes the bit when the running job ends. At the
+partition, the register takes a write on the rising ``ring_clk`` edge
+that takes the frame's last byte. A ``job_start`` sampled on the fourth
+rising ``clk`` edge after that edge, or later, uses the new value.
+
+The bit reaches ``clk`` through a two-flop synchronizer without a reset,
+which is an exception to the rule that every crossing is reset from both
+sides. It follows the register within 3 ``clk`` cycles, also while
+either reset is low. ``rst_n`` alone does not clear the register, so
+after power-up ``ring_rst_n`` must be applied before the first job.
+Otherwise that job's compare mode is unknown.
+
+A write and a job start meet on the bit as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ``CORE_CTRL`` write and ``job_start`` at one core
+     - a ``job_start`` sampled on the first to third rising ``clk`` edge
+       after the write's ``ring_clk`` edge takes the old or the new
+       value; the order is free, and the job keeps that value throughout
+   * - ``CORE_CTRL`` write completed while a start is pending at the top
+     - the pending job or the one after it takes the new value; the order
+       is free
+
+Internal-key order
+~~~~~~~~~~~~~~~~~~
+
+With ``INTERNAL_KEYS`` at 1, two keys of 16 bytes or more are ordered as
+follows. The user part of a key is all its bytes but the last 8, and the
+trailer is the last 8.
+
+1. User parts compare as unsigned bytes from the first byte on, and a
+   user part that is a proper prefix of the other sorts first.
+2. If the user parts are equal, the trailers compare as unsigned bytes
+   from the first byte on, and the larger trailer sorts first.
+3. If the keys are equal, the record from the lower run index sorts
+   first.
+
+Two keys of which either is shorter than 16 bytes are ordered as in the
+base revision, in both modes. With ``INTERNAL_KEYS`` at 0 every key is
+ordered as in the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key of run 0
+     - key of run 1
+     - first with the bit at 0
+     - first with the bit at 1
+   * - ``"acct:00042" 00 00 00 00 00 00 00 05``
+     - ``"acct:00042" 00 00 00 00 00 00 00 09``
+     - run 0
+     - run 1
+   * - ``"acct:0004" 7F 00 00 00 00 00 00 01``
+     - ``"acct:00042" 00 00 00 00 00 00 00 01``
+     - run 1
+     - run 0
+   * - ``"acct:00042" 00 00 00 00 00 00 00 05``
+     - ``"acct:00042" 00 00 00 00 00 00 00 05``
+     - run 0
+     - run 0
+   * - ``"acct:00042" 00 00 00 00 00 00 00 05``
+     - ``"acct:00043" FF FF FF FF FF FF FF FF``
+     - run 0
+     - run 0
+   * - ``"acct:00042" 09`` (11 bytes)
+     - ``"acct:00042" 05`` (11 bytes)
+     - run 1
+     - run 1
+
+In the second row the user part of run 0 (9 bytes) is a proper prefix of
+that of run 1 (10 bytes). In the last row both keys are shorter than 16
+bytes.
+
+Short keys in a job with the bit at 1 can make this order cyclic. That
+happens when a key shorter than 16 bytes begins with the whole user part
+of a key of 16 bytes or more and is longer than that user part. For
+example, with ``U`` the 8 bytes ``"acct:004"``, the key ``U 05`` sorts
+after ``U 01 00 00 00 00 00 00 00`` and before
+``U 09 00 00 00 00 00 00 00``, while the last sorts before the second. A
+core's output for a job that holds such a pair among the runs of that
+core is not specified beyond this: every record is sent exactly once,
+and the records of each run in run order. In any other job the rules
+above give a total order.
+
+Resets in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``INTERNAL_KEYS``
+     - job in progress
+   * - ``rst_n`` alone
+     - kept
+     - abandoned, as in the base revision
+   * - ``ring_rst_n`` alone
+     - cleared
+     - runs on in its mode
+   * - ``ring_rst_n`` alone with a start pending
+     - cleared
+     - runs on in its mode, and the pending job runs in the raw order
+       unless the bit is written again
+   * - both
+     - cleared
+     - abandoned
+
+The minimum reset lengths are those of the base revision.
