@@ -1,5 +1,9 @@
-lassign $argv level netlist work threads boxes entry
+lassign $argv level netlist work threads boxes
 set scan_outputs {scan_out}
+
+# A patched copy of the sources (the ECO) keeps its design list, sources and synthesis under EQUIV_SOURCES.
+set sources [expr {[info exists ::env(EQUIV_SOURCES)] ? $::env(EQUIV_SOURCES) : ""}]
+set synthesis [expr {$sources eq "" ? "build/$level/synth" : "$sources/$level/synth"}]
 
 proc fail {message code} {
     global level
@@ -28,13 +32,13 @@ puts $channel [join $libraries \n]
 close $channel
 
 # SOURCES
-set channel [open designs/$level.json]
+set channel [open [file join $sources designs/$level.json]]
 set design [read $channel]
 close $channel
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> listed]} {
     fail "designs/$level.json has no file list" 5
 }
-set files [regexp -all -inline {[^\s",]+} $listed]
+set files [lmap file [regexp -all -inline {[^\s",]+} $listed] { file join $sources $file }]
 
 # REFERENCE
 set options {}
@@ -58,7 +62,6 @@ if {[catch { exec $::env(SYNTH) ref --top $level {*}$options --findings $work/in
 set input [open $netlist]
 set output [open $work/in/net.v w]
 set header ""
-set held ""
 set pinless 0
 set state before
 while {[gets $input line] >= 0} {
@@ -92,33 +95,16 @@ while {[gets $input line] >= 0} {
         incr pinless
     }
 
-    # The chains enter the first partition from the top's own flops, where the reference takes scan_in
-    # straight to it. Its scan inputs are taken back to the port: with scan_en low they reach no compare
-    # point, as the partition's own proof shows, and its scan_en pin is still compared.
-    if {$entry ne "" && $held eq "" && [regexp "^ \\S+ $entry \\(" $line]} {
-        set held $line
-    } elseif {$held ne ""} {
-        append held \n $line
-    }
-    if {$held ne ""} {
-        if {![string match *\; $line]} continue
-        if {![regsub {\.scan_in\((\{[^\}]*\}|[^\)]*)\)} $held {.scan_in(scan_in)} line]} {
-            fail "$entry in $netlist has no scan_in" 5
-        }
-        set held ""
-        set entered 1
-    }
     puts $output $line
 }
 close $input
 close $output
 if {$state ne "body"} { fail "$netlist has no module $level" 5 }
-if {$entry ne "" && ![info exists entered]} { fail "$netlist has no instance $entry" 5 }
 
 # JOB
 # The synthesis stages guide the search. The checker refuses paths through links and inputs in its own
 # folder, so it runs in the real folder with its inputs one folder below.
-file copy build/$level/synth/stages $work/in/stages
+file copy $synthesis/stages $work/in/stages
 if {[catch { exec [info nameofexecutable] tools/eqcheck_job.tcl $level $work/libraries.txt $work scan $threads } message]} {
     fail "no job: $message" 5
 }
