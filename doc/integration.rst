@@ -113,7 +113,8 @@ Scan
 ----
 
 The top has nine chains, eight on ``clk`` and one on ``ring_clk``, and
-each runs through the top's own segment and then cores 0 to 3. The chip
+each runs through cores 0 to 3, as the RTL joins them, and then through
+the top's own segment to ``scan_out``. The chip
 holds ``scan_en`` low in functional mode; in the ``shift`` mode both
 clocks run at 10 ns. ASAP7's scan flop has only an inverted output, so a
 chain inverts wherever it passes an odd number of flops. The chain order,

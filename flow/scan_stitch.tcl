@@ -51,18 +51,24 @@ foreach inst [$block getInsts] {
     dict lappend domains $root $inst
 }
 
-# CHAIN ENDS
-# A chain enters at scan_in[i]. It leaves at scan_out[i], or at the top through the first partition's scan_in[i].
-set tails [dict create]
+# CHAIN HEADS
+# A chain enters at scan_in[i] and leaves at scan_out[i]. At the top the cores come first, joined as the RTL
+# joins them, and the top's own flops follow the last core's scan output.
+set heads [dict create]
 foreach index [concat {*}[dict values $chains]] {
     if {[info exists scan_segment_master]} {
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $scan_segment_master} continue
-            regexp {(\d+)} [$inst getName] -> number
-            if {$number == 0} { dict set tails $index [$inst findITerm "scan_in\[$index\]"] }
+        # The partition's scan output moves to a net of its own, and the port keeps its net for the buffer.
+        set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $scan_segment_master} {
+            error "scan_out\[$index\] is not driven by a partition"
         }
+        set entry_net [odb::dbNet_create $block scan_chain_in_$index]
+        $driver disconnect
+        $driver connect $entry_net
+        dict set heads $index $entry_net
     } else {
-        dict set tails $index [$block findBTerm "scan_out\[$index\]"]
+        dict set heads $index [port_net "scan_in\[$index\]"]
     }
 }
 
@@ -112,8 +118,11 @@ set record [open build/$level/scan_stitch/chains.txt w]
 puts $record "chain clock position cell"
 dict for {index entry} [lsort -stride 2 -integer -index 0 $order] {
     lassign $entry clock chain
-    set previous [port_net "scan_in\[$index\]"]
-    puts $record "$index $clock 0 scan_in\[$index\]"
+    set previous [dict get $heads $index]
+    set driver [$previous getFirstOutput]
+    set head [expr {$driver eq "NULL" ? [$previous getName] : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    set head [string map {\\ ""} $head]
+    puts $record "$index $clock 0 $head"
     set position 0
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
@@ -122,36 +131,34 @@ dict for {index entry} [lsort -stride 2 -integer -index 0 $order] {
         puts $record "$index $clock [incr position] [string map {\\ ""} [$inst getName]]"
     }
 
-    set tail [dict get $tails $index]
-    if {[string match *dbBTerm* $tail]} {
-        # The netlist ties the scan outputs low, possibly all on one net. Each port gets a net of its own,
-        # driven by a buffer from the last flop, and the tie cells left without loads go.
-        set tied [$tail getNet]
+    # The netlist ties a partition's scan outputs low, possibly all on one net, and the top's follow the last
+    # core. Each port gets a net of its own, driven by a buffer from the last flop, and tie cells left
+    # without loads go.
+    set tail [$block findBTerm "scan_out\[$index\]"]
+    set tied [$tail getNet]
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 0} {
+        set net $tied
+    } else {
         $tail disconnect
         set net [odb::dbNet_create $block scan_chain_out_$index]
         $tail connect $net
-        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-            set drivers {}
-            set loads 0
-            foreach iterm [$tied getITerms] {
-                if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
-            }
-            if {$loads == 0} {
-                foreach inst $drivers { odb::dbInst_destroy $inst }
-                odb::dbNet_destroy $tied
-            }
-        }
-        set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] scan_out_buffer_$index]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm Y] connect $net
-        set end [$tail getName]
-    } else {
-        $tail disconnect
-        $tail connect $previous
-        set end [[$tail getInst] getName]/[[$tail getMTerm] getName]
     }
-    puts $record "$index $clock [incr position] $end"
-    puts "Chain $index on $clock: [llength $chain] flops, scan_in\[$index\] to $end"
+    if {$tied ne "NULL" && $tied ne $net && [llength [$tied getBTerms]] == 0} {
+        set drivers {}
+        set loads 0
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+        }
+        if {$loads == 0} {
+            foreach inst $drivers { odb::dbInst_destroy $inst }
+            odb::dbNet_destroy $tied
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] scan_out_buffer_$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    puts $record "$index $clock [incr position] [$tail getName]"
+    puts "Chain $index on $clock: [llength $chain] flops, from $head to [$tail getName]"
 }
 close $record
 global_connect

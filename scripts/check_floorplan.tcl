@@ -212,7 +212,7 @@ if {[info exists pin_order_file]} {
     }
     set placed [lmap entry [lsort -integer -index 1 $north] { lindex $entry 0 }]
     set file [open $pin_order_file]
-    set ordered [split [string trim [read $file]] \n]
+    set ordered [lsearch -all -inline -not [split [string trim [read $file]] \n] #*]
     close $file
     check "pin order file" [expr {$placed eq $ordered}] "north edge pins differ from $pin_order_file"
 
@@ -282,7 +282,7 @@ dict for {clock indexes} $chains {
             lappend chain_faults "chain $index ends on the synchronizer stage [lindex $members end]"
         }
 
-        # At the top the chain passes cores 0 to 3 in turn after the top's own flops.
+        # At the top the chain passes cores 0 to 3 in turn, then the top's own flops.
         set want_blocks {}
         if {[info exists scan_segment_master]} {
             foreach entry [lsort -integer -index 0 [lmap inst $macros {
@@ -295,7 +295,7 @@ dict for {clock indexes} $chains {
         if {!$ok && $end ne ""} { lappend chain_faults "chain $index runs through {$blocks} to $end" }
         if {$ok} { incr complete }
         puts "Chain $index on $clock: $length flops, [dict get $chain inverters] inverters between them,\
-            then [expr {[llength $blocks] ? $blocks : "no partition"}], to $end"
+            after [expr {[llength $blocks] ? $blocks : "no partition"}], to $end"
     }
 }
 set loose [lmap {name used} $flops { expr {$used ? [continue] : $name} }]

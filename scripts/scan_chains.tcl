@@ -12,7 +12,7 @@ set out $::env(OUT)
 file mkdir $out
 
 # PARTITION CHAINS
-# At the top every chain passes the partitions in the order of their numbers.
+# At the top every chain passes the partitions in the order of their numbers, then the top's own flops.
 set partition {}
 set partitions {}
 if {[info exists scan_segment_master]} {

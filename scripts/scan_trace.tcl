@@ -120,7 +120,12 @@ proc trace_chain {index clock used} {
         }
         set inst [$load getInst]
         if {[[$inst getMaster] isBlock]} {
-            # A partition passes the chain on from its own scan output of the same index.
+            # A partition passes the chain on from its own scan output of the same index. The partitions come
+            # ahead of the level's own flops.
+            if {[llength [dict get $result members]]} {
+                dict lappend result faults "chain $index enters [$inst getName] after its own flop $last"
+                break
+            }
             dict lappend result blocks [$inst getName]
             set net [[$inst findITerm "scan_out\[$index\]"] getNet]
             if {$net eq "NULL"} {
@@ -130,10 +135,6 @@ proc trace_chain {index clock used} {
             continue
         }
         set name [$inst getName]
-        if {[llength [dict get $result blocks]]} {
-            dict lappend result faults "chain $index goes on to $name after [lindex [dict get $result blocks] end]"
-            break
-        }
         if {[dict get $flops $name]} {
             dict lappend result faults "chain $index meets $name a second time"
             break

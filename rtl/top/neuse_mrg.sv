@@ -157,7 +157,7 @@ module neuse_mrg
   logic [CORES-1:0]                 pop;
 
   // RING AND SCAN
-  // The top's own scan segment is stitched in the layout ahead of core 0.
+  // The top's own scan segment is stitched in the layout after core 3.
   assign ring_out_valid = ring_valid[CORES];
   assign ring_out_data = ring_data[CORES];
   assign scan_chain[0] = scan_in;
