@@ -34,14 +34,20 @@ source /opt/signoff/sdc.tcl
 # The top's side gets 380 ps. The partition keeps the other 446 ps after 25 ps of uncertainty,
 # which covers its pin-to-register path and the difference in clock latency between the levels.
 # Outputs are split the same way, from the partition's output register to a register in the top.
+# The earliest input is the fastest clock-to-output of a top register at FF, about 30 ps, less 10 ps for
+# the balance of the two levels' clocks.
 # Shift mode keeps these budgets, since the registers behind the ports still toggle while they shift.
 set core_clock [at_mean_arrival clk]
 set core_inputs [get_ports {fill_valid fill_way* fill_data* fill_error fill_final fill_bytes* refill_ready out_ready job_start job_ways*}]
 set core_outputs [get_ports {fill_ready refill_valid refill_way* out_valid out_data* out_keep* out_last job_done}]
 set_input_delay {*}$core_clock -max 380 $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
+set_input_delay {*}$core_clock -min 20 $core_inputs
 set_output_delay {*}$core_clock -max 380 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# The top uses fill_ready at once, to shift its whole beat queue, after up to 250 um of wire over an upper
+# partition. So the top gets 560 ps of it and the partition 266 ps, from its port register to the pin.
+set_output_delay {*}$core_clock -max 560 [get_ports fill_ready]
 
 # RING PORTS ON RING_CLK
 set ring_clock [at_mean_arrival ring_clk]

@@ -470,9 +470,14 @@ Clocks
   and every gate's enable includes its domain's reset, so that a
   synchronous reset reaches gated registers.
 - The bank clock pins take an earlier tap of the partition's tree than the
-  registers around them, about 60 ps earlier at SS. The banks' 50 ps input
-  hold is then met by skew and not by delay cells on every bank input.
-  Setup into a bank loses those 60 ps and the bank's read data gains them.
+  registers around them, three levels above the nearest register's leaf.
+  The tap is set by the hold that it must cover: the banks' 50 ps input
+  hold at FF, with the 10% derate of a typical-only view, less the fastest
+  register-to-bank path (a register's clock-to-output of about 45 ps and
+  one gate). That leaves about 15 ps to be met by skew, and the three-level
+  tap gives 16 ps at FF (30 ps at SS). Setup into a bank loses those 30 ps
+  at SS and the bank's read data gains them. A fourth level (28 ps at FF,
+  52 ps at SS) cost the bank read enables their setup.
 - Every partition input is registered before it reaches a bank, and no
   bank drives an output without a register, so no bank is a port register.
 - The top's tree balances the partitions' clock pins, using their insertion
@@ -524,8 +529,10 @@ Scan
 
 - Full scan, in the ``shift`` mode at 10 ns.
 - Each partition has eight ``clk`` chains and one ``ring_clk`` chain. At
-  the top, chain ``i`` runs through the top's own segment ``i`` and then
-  through chain ``i`` of cores 0, 1, 2 and 3, so the top has nine chains
+  the top, chain ``i`` runs through chain ``i`` of cores 0, 1, 2 and 3, as
+  the RTL joins them, and then through the top's own segment ``i`` to
+  ``scan_out``. Every partition scan input is then driven as in the RTL,
+  and only the scan outputs are rewired. So the top has nine chains
   and the ports ``scan_in`` and ``scan_out`` are nine bits wide at both
   levels.
 - Chains are stitched by location after the first global placement, and
@@ -935,10 +942,17 @@ For an output the same 380 ps cover the wire back and the setup of the
 top's register. The 471 ps inside is ample, since every partition port has
 its register within about 40 um of the pin.
 
+The partition's inputs on ``clk`` have a minimum input delay of 20 ps. The
+earliest that one can change is the fastest clock-to-output of a top
+register at FF, about 30 ps, and we leave 10 ps of that to the balance of
+the two levels' clocks. The top's timing on the partition's views, and flat
+timing, hold the top to it. The scan inputs, and the top's AXI and stream
+inputs, keep a minimum of 0.
+
 The registers on port paths must agree within 5% of the period, 42.5 ps
-of the mean. The early bank tap is about 60 ps off the mean, more than
-that bar, which is why every partition input is registered before it
-reaches a bank.
+of the mean. The early bank tap is about 30 ps off the nearest register at
+SS and further off the mean, which is why every partition input is
+registered before it reaches a bank.
 
 Static IR drop
 --------------
@@ -1001,7 +1015,7 @@ Estimates
 The bank and memory figures rest on the fakeram abstracts, whose LEF sizes
 we take as given and whose Liberty has a single typical view (0.7 V,
 25 C). The
-early tap of about 60 ps, the bank's 218 ps read delay and 50 ps setup and
+early tap of about 30 ps, the bank's 218 ps read delay and 50 ps setup and
 hold, and every timing figure that uses them are therefore estimates, and
 sign-off derates such macros by 10%. The cell count, the mean cell area,
 the outline, the wire delays and the band demand are estimates until the

@@ -33,22 +33,22 @@ load_ff = 5
 
 [[timing.port]]
 name = "fill_*"
-input_ns = [0.0, 0.38]
+input_ns = [0.02, 0.38]
 output_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = "refill_*"
-input_ns = [0.0, 0.38]
+input_ns = [0.02, 0.38]
 output_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = "out_*"
-input_ns = [0.0, 0.38]
+input_ns = [0.02, 0.38]
 output_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = "job_*"
-input_ns = [0.0, 0.38]
+input_ns = [0.02, 0.38]
 output_ns = [0.0, 0.38]
 
 [[timing.port]]

@@ -78,10 +78,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set max_skew 30
 set macro_clock_pins [dict create $bank_master {wclk rclk}]
-set macro_clock_tap 4                       ;# levels above the nearest register's leaf net
+set macro_clock_tap 3                       ;# levels above the nearest register's leaf net
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set port_skew_limit 42.5                    ;# port registers against the mean latency
-set hold_margin 10
+set hold_margin 5                         ;# ps, for hold inside the partition read 4 to 6 ps worse in flat timing
 
 # GLOBAL ROUTE
 set layer_adjustments {M2-M5 0.25}
