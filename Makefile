@@ -88,9 +88,9 @@ endef
 
 # The top's floorplan needs the partition's views and the pin order. The stages that call the router's
 # own commands also hash the hook procedures.
-stages_before_neuse_mrg_floorplan = build/merge_core/abstract/done build/neuse_mrg/pins/pin_order.txt
+stages_before_neuse_mrg_floorplan = build/merge_core/abstract/done
 layout_extra_neuse_mrg_floorplan = build/merge_core/abstract/*.lef build/merge_core/abstract/*.lib \
-	build/neuse_mrg/pins/pin_order.txt tools/layout_hooks.tcl
+	build/merge_core/abstract/*.latency flow/neuse_mrg/pin_order.txt tools/layout_hooks.tcl
 layout_extra_merge_core_floorplan = tools/layout_hooks.tcl
 layout_extra_merge_core_place = tools/layout_hooks.tcl
 layout_extra_neuse_mrg_place = tools/layout_hooks.tcl
@@ -179,11 +179,13 @@ merge_core-abstract abstract-core: build/merge_core/abstract/done
 # HAND-OFF VIEWS
 # Netlist, constraints and parasitics of each routed level, beside its GDS. The partition's LEF and
 # Liberty come from the abstract step on the routed partition (ABSTRACT_SOURCE=final).
-$(eval $(call hashed,build/merge_core/views,flow/views.tcl $(call layout_inputs,merge_core) build/merge_core/final/final.odb,merge_core views,$(PNR_VERSION),build/merge_core/repair/done))
-$(eval $(call hashed,build/neuse_mrg/views,flow/views.tcl $(call layout_inputs,neuse_mrg) build/neuse_mrg/final/final.odb,neuse_mrg views,$(PNR_VERSION),build/neuse_mrg/repair/done))
+$(eval $(call hashed,build/merge_core/views,flow/views.tcl $(call layout_inputs,merge_core) constraints/merge_core.shift.sdc build/merge_core/final/final.odb,merge_core views,$(PNR_VERSION),build/merge_core/repair/done))
+$(eval $(call hashed,build/neuse_mrg/views,flow/views.tcl $(call layout_inputs,neuse_mrg) constraints/neuse_mrg.shift.sdc build/neuse_mrg/final/final.odb,neuse_mrg views,$(PNR_VERSION),build/neuse_mrg/repair/done))
 
 build/%/views/done: build/%/views/inputs.sha256
-	$(call place_and_route,$*,flow/views.tcl,build/$*/views/views.log)
+	for mode in func shift; do \
+		MODE=$$mode $(call place_and_route,$*,flow/views.tcl,build/$*/views/views_$$mode.log) || exit 1; \
+	done
 	@touch $@
 
 .PHONY: views-core views-top handoff
@@ -193,13 +195,17 @@ handoff: build/merge_core/views/done build/neuse_mrg/views/done build/merge_core
 	build/neuse_mrg/final/final.gds build/merge_core/abstract/done
 
 # PIN ORDER, PICTURES AND FLOORPLAN CHECKS
-build/neuse_mrg/pins/pin_order.txt: rtl/top/neuse_mrg.sv scripts/pin_order.tcl
-	@mkdir -p $(@D)
-	$(TCLSH) scripts/pin_order.tcl rtl/top/neuse_mrg.sv $@
+# The top's north pin order is committed with its generator. pin-order writes it anew from the RTL, and
+# check-pin-order fails when the committed file differs from what the generator gives.
+pin-order:
+	$(TCLSH) scripts/pin_order.tcl rtl/top/neuse_mrg.sv flow/neuse_mrg/pin_order.txt
 
-pin-order: build/neuse_mrg/pins/pin_order.txt
+check-pin-order:
+	@mkdir -p build/neuse_mrg/pins
+	$(TCLSH) scripts/pin_order.tcl rtl/top/neuse_mrg.sv build/neuse_mrg/pins/pin_order.txt
+	diff -q flow/neuse_mrg/pin_order.txt build/neuse_mrg/pins/pin_order.txt
 
-.PHONY: merge_core-picture neuse_mrg-picture picture-core picture-top
+.PHONY: pin-order check-pin-order merge_core-picture neuse_mrg-picture picture-core picture-top
 merge_core-picture picture-core: build/merge_core/place/done
 	$(call draw,merge_core,flow/picture.tcl,build/merge_core/place/picture.log)
 neuse_mrg-picture picture-top: build/neuse_mrg/place/done
@@ -271,7 +277,7 @@ ci-layout: build/merge_core/views/done build/neuse_mrg/views/done
 
 ci-checks: verify-layout test-verify-layout check-floorplan test-floorplan-check check-targets test-check-targets \
 	scan-sim-core scan-sim-top test-scan-check test-scan-sim xcheck-core xcheck-top test-xcheck \
-	equiv-final-core equiv-final-top test-equiv-final flat-timing test-flat-timing early-placed
+	equiv-final-core equiv-final-top test-equiv-final flat-timing test-flat-timing early-placed check-pin-order
 
 early-placed: build/merge_core/place/done build/neuse_mrg/place/done
 	status=0; \

@@ -22,6 +22,13 @@ if {$source eq "final"} {
 }
 write_timing_model -library_name ${design}_$corner build/$level/abstract/${design}_$corner.lib
 
+# MEAN REGISTER LATENCY
+# The top balances each partition's clock pin by the mean latency of the partition's registers. The view's
+# insertion delay, the midpoint of the earliest and latest register, lies well short of it.
+set latency [open build/$level/abstract/${design}_$corner.latency w]
+puts $latency [format "clk %.1f" [mean_clock_arrival clk]]
+close $latency
+
 # LAYOUT VIEW
 # An obstruction on every routing layer up to the partition's top keeps the top level's wires off the
 # partition, also where the partition's own wires leave gaps or are still to come.

@@ -189,27 +189,43 @@ report_macro_clocks $hung
 even_clock_tree $max_skew
 
 # PARTITION CLOCK PINS
-# The tree builder left each partition's registers about 50 ps ahead of the top's own. Each partition's clock
-# pin gets delay buffers until its registers, at the pin's arrival plus the insertion delay of the slow view,
-# lie within partition_clock_tolerance of the mean latency of the top's registers.
+# Each partition's registers, at its clock pin's arrival plus the partition's own mean register latency, must lie
+# within partition_clock_tolerance of the mean latency of the top's registers. A partition that is late takes
+# its clock from one level higher up the tree, and one that is early takes delay buffers.
 if {[info exists partition_master]} {
     set view [lsearch -inline -glob [dict get $corner_libraries SS] *${partition_master}_SS.lib]
+    set latency_file [open [file rootname $view].latency]
+    if {![regexp {^clk ([-0-9.]+)} [read $latency_file] -> partition_latency]} { error "no latency in [file rootname $view].latency" }
+    close $latency_file
     estimate_parasitics -placement
     set average [mean [lsearch -all -inline -not [lmap pin [register_clock_pins clk] { clock_latency $pin SS }] ""]]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $partition_master} continue
         set name [$inst getName]
         set pin [get_pins $name/clk]
-        for {set added 0} {1} {incr added} {
-            set offset [expr {[clock_latency $pin SS] + [view_insertion_delay $view [get_property $pin slew_max_rise]] \
-                - $average}]
-            if {$offset > -$partition_clock_tolerance || $added == $partition_clock_buffers} break
-            insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin \
-                -buffer_name ${name}_clock_delay$added -net_name ${name}_clock_delay$added
+        set iterm [$inst findITerm clk]
+        set raised 0
+        set added 0
+        while {1} {
+            set offset [expr {[clock_latency $pin SS] + $partition_latency - $average}]
+            if {$offset <= $partition_clock_tolerance || $raised == $partition_clock_raises} break
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set upper [[[$driver getInst] findITerm A] getNet]
+            $iterm disconnect
+            $iterm connect $upper
+            incr raised
             estimate_parasitics -placement
         }
-        puts [format "Partition %s: registers %+.1f ps from the mean latency of %.1f ps after %d delay buffers" \
-            $name $offset $average $added]
+        while {$offset < -$partition_clock_tolerance && $added < $partition_clock_buffers} {
+            insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin \
+                -buffer_name ${name}_clock_delay$added -net_name ${name}_clock_delay$added
+            incr added
+            estimate_parasitics -placement
+            set offset [expr {[clock_latency $pin SS] + $partition_latency - $average}]
+        }
+        puts [format "Partition %s: registers %+.1f ps from the mean latency of %.1f ps, clock pin %d levels up and %d delay buffers" \
+            $name $offset $average $raised $added]
     }
     detailed_placement
 }

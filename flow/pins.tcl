@@ -36,7 +36,7 @@ if {[info exists pin_order_file]} {
     set ordered {}
     set file [open $pin_order_file]
     foreach line [split [read $file] \n] {
-        if {[string trim $line] ne ""} { lappend ordered [string trim $line] }
+        if {[string trim $line] ne "" && ![string match #* $line]} { lappend ordered [string trim $line] }
     }
     close $file
     if {[lsort $ordered] ne [lsort $north]} {

@@ -89,32 +89,3 @@ proc report_stage_timing {stage} {
     }
     return $failed
 }
-
-# INSERTION DELAY OF A PARTITION
-# The midpoint of the earliest and latest clock tree path that a partition's timing view gives its clock pin,
-# at the pin's slew, linear between the table's slew points and held at its ends.
-proc view_insertion_delay {view slew} {
-    set file [open $view]
-    set text [read $file]
-    close $file
-    set start [string first {pin("clk")} $text]
-    if {$start < 0} { error "no clock pin in $view" }
-    set end [string first "pin(" $text [expr {$start + 1}]]
-    set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
-    set delays {}
-    foreach kind {min max} {
-        set arc [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $kind]
-        if {![regexp $arc $pin_text -> template values]
-                || ![regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template] $text -> indexes]} {
-            error "no $kind clock tree path in $view"
-        }
-        set indexes [split $indexes ,]
-        set values [split $values ,]
-        set slew [expr {min(max($slew, [lindex $indexes 0]), [lindex $indexes end])}]
-        for {set i 1} {$i < [llength $indexes] - 1 && $slew > [lindex $indexes $i]} {incr i} {}
-        lassign [lrange $indexes [expr {$i - 1}] $i] x0 x1
-        lassign [lrange $values [expr {$i - 1}] $i] y0 y1
-        lappend delays [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-    }
-    mean $delays
-}

@@ -3,17 +3,23 @@ set views build/$level/views
 file mkdir $views
 
 # ROUTED DATABASE
+# Each mode's constraints are written in a session of their own, with the clocks propagated through the built tree.
+set mode $::env(MODE)
 read_db build/$level/final/final.odb
 read_libraries
 set ::clock_tree_built 1
+set sdc [string map [list .func.sdc .$mode.sdc] $sdc]
 read_constraints
+write_sdc $views/$design.$mode.sdc
+if {$mode ne "func"} { exit }
 
-# NETLIST AND CONSTRAINTS
-# Fillers and taps stay in the netlist as cells without pins. The constraints are those of the
-# functional mode with the clocks propagated through the built tree.
+# NETLIST
+# Fillers and taps stay in the netlist as cells without pins.
 write_verilog $views/$design.v
-write_sdc $views/$design.sdc
 
 # PARASITICS
+# The kit has one set of extraction rules, so every corner's file holds the same extraction.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/$design.spef
+foreach corner {SS TT FF} {
+    write_spef $views/${design}_$corner.spef
+}

@@ -15,7 +15,7 @@ check-targets: $(BANK_LEF)
 		layout=$$($(call newest_routed,$$level)); \
 		if [ -z "$$layout" ]; then echo "$$level: no routed layout"; status=1; continue; fi; \
 		echo "$$level: $$layout"; \
-		spef=build/$$level/views/$$level.spef; \
+		spef=build/$$level/views/$${level}_SS.spef; \
 		if [ ! -f $$spef ] || [ $$spef -ot $$layout ]; then spef=; fi; \
 		$(call check_targets,$$level,$$layout,$(TARGETS_DIR)/$$level.log,,,$$spef) || status=1; \
 		grep -E '^(pass|FAIL|LISTED|Error|targets:)' $(TARGETS_DIR)/$$level.log || tail -n 5 $(TARGETS_DIR)/$$level.log; \

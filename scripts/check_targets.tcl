@@ -142,7 +142,7 @@ if {[info exists pin_order_file]} {
     }
     set placed [lmap entry [lsort -integer -index 1 $north] { lindex $entry 0 }]
     set file [open $pin_order_file]
-    set ordered [split [string trim [read $file]] \n]
+    set ordered [lsearch -all -inline -not [split [string trim [read $file]] \n] #*]
     close $file
     set first ""
     for {set index 0} {$index < max([llength $placed], [llength $ordered])} {incr index} {
@@ -251,11 +251,10 @@ if {[info exists band_master]} {
 }
 
 # PARTITION CLOCK BALANCE
-# The top's tree balances each partition's clock pin against the top's own registers using the insertion delay
-# that the partition's timing view gives, as its earliest and latest clock tree path. The partition's registers
-# are taken at the pin's arrival plus the midpoint of the two, at the pin's slew, and must lie within the port
-# registers' limit of the mean latency of the top's registers, at the slow and the fast corner. Parasitics come
-# from SPEF, the routed level's extraction, where given, and are estimated from the placement otherwise.
+# The partition's registers are taken at its clock pin's arrival plus the partition's own mean register latency,
+# written with its timing view of the corner, and must lie within the port registers' limit of the mean latency
+# of the top's registers, at the slow and the fast corner. Parasitics come from SPEF, the routed level's
+# extraction, where given, and are estimated from the placement otherwise.
 if {[info exists partition_master]} {
     define_corners SS FF
     foreach corner {SS FF} {
@@ -282,40 +281,19 @@ if {[info exists partition_master]} {
         expr {($early + $late) / 2}
     }
 
-    # Linear in the table's slew index, held at its ends.
-    proc table_value {indexes values slew} {
-        set slew [expr {min(max($slew, [lindex $indexes 0]), [lindex $indexes end])}]
-        for {set i 1} {$i < [llength $indexes] - 1 && $slew > [lindex $indexes $i]} {incr i} {}
-        lassign [lrange $indexes [expr {$i - 1}] $i] x0 x1
-        lassign [lrange $values [expr {$i - 1}] $i] y0 y1
-        expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-    }
-
     set registers [register_clock_pins clk]
     foreach corner {SS FF} {
         set view [lsearch -inline -glob [dict get $corner_libraries $corner] *${partition_master}_$corner.lib]
-        set file [open $view]
-        set text [read $file]
-        close $file
-        set pin_text ""
-        set start [string first {pin("clk")} $text]
-        if {$start >= 0} {
-            set end [string first "pin(" $text [expr {$start + 1}]]
-            set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
-        }
-        set paths [dict create]
-        foreach kind {min max} {
-            set arc [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $kind]
-            if {[regexp $arc $pin_text -> template values]
-                    && [regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template] $text -> indexes]} {
-                dict set paths $kind [list [split $indexes ,] [split $values ,]]
-            }
+        set inside ""
+        if {![catch {open [file rootname $view].latency} file]} {
+            regexp {^clk ([-0-9.]+)} [read $file] -> inside
+            close $file
         }
         set latencies [lmap pin $registers { clock_arrival $pin $corner }]
         set unread [llength [lsearch -all $latencies ""]]
         set name "partition clock balance at $corner"
-        if {[dict size $paths] != 2 || [llength $registers] == 0 || $unread} {
-            target $name 0 "cannot read: [dict size $paths] clock tree paths in $view,\
+        if {$inside eq "" || [llength $registers] == 0 || $unread} {
+            target $name 0 "cannot read: latency '$inside' from [file rootname $view].latency,\
                 $unread of [llength $registers] register arrivals unread" "$port_skew_limit ps"
             continue
         }
@@ -323,9 +301,7 @@ if {[info exists partition_master]} {
         set offsets {}
         foreach index {0 1 2 3} {
             set pin [get_pins u_core$index/clk]
-            set slew [get_property $pin slew_max_rise]
-            set inside [lmap kind {min max} { table_value {*}[dict get $paths $kind] $slew }]
-            lappend offsets [expr {[clock_arrival $pin $corner] + [mean $inside] - $average}]
+            lappend offsets [expr {[clock_arrival $pin $corner] + $inside - $average}]
         }
         set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
         target $name [expr {$worst <= $port_skew_limit}] \

@@ -47,7 +47,7 @@ set halos [dict create \
 
 # PINS
 set north_pins {m_axi_* m_axis_*}
-set pin_order_file build/neuse_mrg/pins/pin_order.txt
+set pin_order_file flow/neuse_mrg/pin_order.txt
 set north_pin_span {0.03 0.97}              ;# share of the die width, from the west
 set north_pin_layer M5
 set west_pins {clk rst_n ring_clk ring_rst_n ring_* scan_*}
@@ -55,17 +55,19 @@ set west_pin_span {0.80 0.95}               ;# share of the die height, from the
 set west_pin_layer M4
 
 # GRID
-# The partitions' M5 supply pins join the top's M6 straps, the memories' M4 pins the M5 straps.
+# The partitions' M5 supply pins join the top's M6 straps, the memories' M4 pins the M5 straps. The M5 straps
+# stand at half the partition's pitch: at 5.4 um the top's clock buffers in the north strip dropped 0.8 % on
+# their rails alone.
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set supply_pin_layer M7
-set straps {{M5 0.12 0.072 5.4 1.5} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.096 10.8 2.0}}
+set straps {{M5 0.12 0.072 2.7 1.5} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.096 10.8 2.0}}
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7}}
 set macro_connects [dict create $partition_master {M5 M6} $stage_master {M4 M5} $descriptor_master {M4 M5}]
 set cut_pitches [dict create {M1 M2} {} {M2 M5} {} {M4 M5} {} {M5 M6} {} {M6 M7} {-cut_pitch {0.34 0.08}}]
 
 # SCAN
-# Each chain runs through the top's own flops and then enters core 0, whose chains go on through cores 1 to 3.
+# Each chain runs through cores 0 to 3, as the RTL joins them, and then through the top's own flops.
 set flop_pattern {DFFHQNx*}
 set scan_twin {DFFHQN SDFH}
 set scan_flop_pattern {SDFHx*}
@@ -84,8 +86,9 @@ set over_partition_layers M6-M7
 set max_fanout 24
 
 # CLOCK TREE
-# The partitions stay on the tree, which balances them by the insertion delay of their timing views, and the
-# clock stage then adds delay buffers at their clock pins where they still come early.
+# The partitions stay on the tree, which balances them by the insertion delay of their timing views. The clock
+# stage then moves each partition's clock pin up the tree where its registers come late, or adds delay buffers
+# where they come early, by the partition's own mean register latency.
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -94,6 +97,7 @@ set macro_clock_pins [dict create $stage_master clk $descriptor_master clk]
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_tolerance 12            ;# ps at SS, partitions' registers against the top's mean
 set partition_clock_buffers 8               ;# at most, on each partition's clock pin
+set partition_clock_raises 3                ;# levels up the tree, at most
 set macro_clock_tap 1
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set north_branch_buffer BUFx16f_ASAP7_75t_L
