@@ -1,0 +1,64 @@
+Static drop at the top
+======================
+
+The whole sign-off run of the top (commit d369df2) read 4.74% on VDD and 4.57% on VSS against the top's
+0.8% share, worst at (349.12, 75.06), inside ``u_core2``.
+
+How the partitions' current enters the grid
+-------------------------------------------
+
+We ran the sign-off command's power and drop checks alone on the top of this session's first rebuild
+(``signoff run signoff/neuse_mrg.toml --only power,ir``) and read its ``ir/VDD.voltage.csv`` and the
+script that it runs (``ir/VDD.tcl``):
+
+- The script gives every instance its power from the power check and lets the analysis attach it.
+- ``VDD.voltage.csv`` holds a single terminal for each partition, on M1 at the middle of the
+  instance: ``u_core2,VDD,M1,349.1200,75.0600``. The partition's whole current is drawn at that one
+  node, and the worst point of the earlier run is exactly that node. The memories are taken the same
+  way (``g_stage[0].u_stage.u_ram.u_mem`` at one node on M1).
+- The partition's supply pins are 45 stripes a net on M5 across its whole width, which the top's M6
+  straps cross with vias every 5.4 um. The current really enters the top's grid spread over those
+  vias.
+
+So the 4.74% is the command's model of a hardened block, not the top's grid. It stays listed under
+``neuse_mrg:ir:drop/VDD`` and ``neuse_mrg:ir:drop/VSS`` with a 'tool:' reason.
+
+Own check
+---------
+
+``make top-ir`` (``scripts/top_ir.tcl``) stands in. It runs the router's own power-grid analysis on the
+top's final database with the kit's layer and via resistances, the cell powers of the top's sign-off
+run (``power/instances.tsv``), each partition at the power of its own sign-off run, and sources along
+the top's M7 supply pins. There the partition instance's M5 pins meet the top's straps at every via,
+and the analysis spreads the partition's current over them. It holds both nets to 0.8% and fails on
+the partitions at ten times their power (``make test-top-ir``).
+
+On the same layout the check read 1.135% on VDD and 0.805% on VSS, worst at a clock buffer of the
+north strip (``clkbuf_15_4__f_clk``, 227.4, 319.4). With the partitions at almost no power it read
+the same figures, so the partitions add nothing measurable there and the drop is the top's own, in
+its rails. The command itself read 0.815% at the same place with the partitions at no power; our
+check is the more pessimistic of the two.
+
+Fix
+---
+
+The top's cells sit between M5 straps 5.4 um apart, so a cell drew its current along up to 2.7 um of
+0.018 um M1 and M2 rail before it reached a via stack, and the north strip's clock buffers are the
+heaviest loads on those rails. The top's M5 straps now stand at 2.7 um, half the partition's pitch.
+The M6 and M7 straps and the M7 pins are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - VDD, own check
+     - VSS, own check
+     - sign-off's figure
+   * - M5 straps at 5.4 um (this session's first rebuild)
+     - 1.135%
+     - 0.805%
+     - 0.815% with the partitions at no power
+   * - M5 straps at 2.7 um (route-04)
+     - see ``runs/runs.csv``
+     - see ``runs/runs.csv``
+     - see ``runs/signoff.csv``
