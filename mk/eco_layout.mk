@@ -1,0 +1,54 @@
+# INTERNAL-KEY LAYOUT CHANGE
+# flow/eco.tcl adds the patched partition's new logic to a copy of the routed partition and writes
+# build/merge_core/eco/. The base database is only read, so the base revision keeps building as it is.
+eco_layout_dir := build/merge_core/eco
+eco_layout_inputs = flow/eco.tcl flow/reports.tcl scripts/eco_patch.py scripts/scan_trace.tcl tools/layout_hooks.tcl \
+	$(call layout_inputs,merge_core) build/merge_core/final/final.odb build/eco/merge_core/synth/merge_core.v
+
+.PHONY: eco-core eco-gds-core equiv-eco-core test-equiv-eco
+
+$(eval $(call hashed,$(eco_layout_dir),$(eco_layout_inputs),merge_core eco,$(PNR_VERSION),\
+	build/merge_core/repair/done build/eco/merge_core/synth/done $(BANK_LEF)))
+
+$(eco_layout_dir)/done: $(eco_layout_dir)/inputs.sha256
+	PYTHON=$(PYTHON) $(call place_and_route,merge_core,flow/eco.tcl,$(eco_layout_dir)/eco.log)
+	@touch $@
+
+eco-core: $(eco_layout_dir)/done
+
+# GDS
+# The stream stage reads build/<level>/final/final.def, so it runs in a folder of its own in which that
+# path leads to the ECO's DEF and the flow, scripts and abstracts are links to the checkout's.
+eco_stream_dir := $(eco_layout_dir)/stream
+
+$(eco_layout_dir)/eco.gds: $(eco_layout_dir)/done flow/gds.tcl scripts/gds.py flow/merge_core/settings.tcl
+	rm -rf $(eco_stream_dir)
+	mkdir -p $(eco_stream_dir)/build/merge_core/final
+	ln -s $(CURDIR)/flow $(CURDIR)/scripts $(eco_stream_dir)/
+	ln -s $(CURDIR)/build/lef $(eco_stream_dir)/build/lef
+	ln -s $(CURDIR)/$(eco_layout_dir)/eco.def $(eco_stream_dir)/build/merge_core/final/final.def
+	cd $(eco_stream_dir) && $(call stream,merge_core,$(CURDIR)/$(eco_layout_dir)/gds.log)
+	mv $(eco_stream_dir)/build/merge_core/final/final.gds $@
+	rm -rf $(eco_stream_dir)
+
+eco-gds-core: $(eco_layout_dir)/eco.gds
+
+# EQUIVALENCE
+# The ECO's netlist against the patched sources, which mk/eco.mk lays out under build/eco.
+eco_equiv_dir := $(eco_layout_dir)/equiv
+
+$(eco_equiv_dir)/done: $(eco_layout_dir)/done build/eco/merge_core/synth/done build/eco/designs/merge_core.json \
+		tools/eqcheck_final.tcl tools/eqcheck_job.tcl
+	EQUIV_SOURCES=build/eco $(call prove_routed,merge_core,$(eco_layout_dir)/merge_core.v,$(eco_equiv_dir)/routed,)
+	@touch $@
+
+equiv-eco-core: $(eco_equiv_dir)/done
+
+# The base partition must fail against the patched sources, since CORE_CTRL reads back its new bit there.
+# The checker ends such a run either as not equal (1) or, when the registers that differ keep it from pairing
+# the others, as undecided (2). Either is a failed proof, and any other end is a fault of the test.
+test-equiv-eco: build/merge_core/views/done build/eco/merge_core/synth/done build/eco/designs/merge_core.json
+	@mkdir -p $(eco_equiv_dir)
+	EQUIV_SOURCES=build/eco $(call prove_routed,merge_core,build/merge_core/views/merge_core.v,$(eco_equiv_dir)/base,) \
+		> $(eco_equiv_dir)/base.log 2>&1; status=$$?; test $$status -eq 1 -o $$status -eq 2
+	grep -Eq "^EQUIV FAIL merge_core: (not equal|undecided)" $(eco_equiv_dir)/base.log
