@@ -32,18 +32,33 @@ Hand-off views
    * - Liberty, one a corner
      - ``build/merge_core/abstract/merge_core_{SS,TT,FF}.lib``
      - not written
-   * - netlist, constraints, parasitics
-     - ``build/merge_core/views/merge_core.{v,sdc,spef}``
-     - ``build/neuse_mrg/views/neuse_mrg.{v,sdc,spef}``
+   * - netlist
+     - ``build/merge_core/views/merge_core.v``
+     - ``build/neuse_mrg/views/neuse_mrg.v``
+   * - constraints, one a mode
+     - ``build/merge_core/views/merge_core.{func,shift}.sdc``
+     - ``build/neuse_mrg/views/neuse_mrg.{func,shift}.sdc``
+   * - parasitics, one a corner
+     - ``build/merge_core/views/merge_core_{SS,TT,FF}.spef``
+     - ``build/neuse_mrg/views/neuse_mrg_{SS,TT,FF}.spef``
+   * - mean register latency, one a corner
+     - ``build/merge_core/abstract/merge_core_{SS,TT,FF}.latency``
+     - not written
    * - pin order of the north edge
      - placed by the flow inside the middle of the edge
-     - ``build/neuse_mrg/pins/pin_order.txt``, west to east
+     - ``flow/neuse_mrg/pin_order.txt``, west to east, committed with its
+       generator (``make pin-order``)
 
 Each Liberty view is written in a session with only its own corner
 loaded, from constraints without port drivers, so that no view carries
-another corner's delays or a driver cell in its arcs. The views' clock
-tree paths give the partition's insertion delay, which the top's clock
-tree uses.
+another corner's delays or a driver cell in its arcs. The kit has one set
+of extraction rules, so the three SPEF files of a level hold the same
+extraction.
+
+The ECO revision (the internal-key compare mode of the *Neuse-MRG
+internal-key change* note) is built beside the base by the ECO targets and
+handed over the same way from ``build/merge_core/eco/``; the top keeps its
+base database and reads the ECO partition's views.
 
 The memories are the kit's ``fakeram7_128x64``, ``fakeram7_256x256`` and
 ``fakeregfile_128x64`` abstracts. They have no layout in the kit, so they
@@ -93,6 +108,39 @@ resets, the register ring and the scan ports are on the west edge, at 0.80
 to 0.95 of its height. The north-edge pins are on M5 and the west-edge
 pins on M4.
 
+Partition clock pin
+-------------------
+
+The partition's ``clk`` pin is on the west edge, on M4. The top must clock
+each partition so that its registers, at the pin's arrival plus the
+partition's mean register latency, meet the mean latency of the top's own
+registers. The figures of route-04 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pin capacitance
+     - earliest and latest clock tree path
+     - mean register latency
+   * - SS
+     - 2.35 fF
+     - 288 to 357 ps
+     - 311.9 ps
+   * - TT
+     - 2.53 fF
+     - 220 to 272 ps
+     - 235.7 ps
+   * - FF
+     - 2.81 fF
+     - 180 to 225 ps
+     - 192.7 ps
+
+The midpoint of the earliest and latest path is not the mean latency, and
+a top balanced on it was 46 to 50 ps off in flat timing. Our top's clock
+stage reads the ``.latency`` files. The top's own ``clk`` pin needs no such
+figure, since the top is the chip's last hardened level.
+
 Clocks and resets
 -----------------
 
@@ -105,7 +153,14 @@ with it.
 
 The port budgets at the top are 340 ps of input delay and 380 ps of
 output delay on the AXI4 read interface, 400 ps on TDATA and the stream's
-outputs, 340 ps on TREADY, and 4.5 ns each way on the ring. The north-edge
+outputs, 340 ps on TREADY, and 4.5 ns each way on the ring, with a minimum
+of 0 on every input and output. Between the levels, each ``clk`` port of
+a partition gives the top 380 ps and the partition 446 ps, except
+``fill_ready``, which gives the top 560 ps and the partition 266 ps, and
+the partition's inputs have a minimum input delay of 20 ps.
+
+A partition's current enters the top's grid at every via where the top's
+M6 straps cross the partition's 45 M5 supply stripes of each net. The north-edge
 port registers sit on one balanced branch of the top's tree, within 5% of
 the period of its mean latency.
 
@@ -120,6 +175,15 @@ clocks run at 10 ns. ASAP7's scan flop has only an inverted output, so a
 chain inverts wherever it passes an odd number of flops. The chain order,
 lengths and polarity are written by ``make scan-chains-top`` to
 ``build/scan/neuse_mrg/chains.txt``.
+
+ECO revision
+------------
+
+The ECO revision adds bit 0 of ``CORE_CTRL`` (``INTERNAL_KEYS``) in each
+partition, reset by ``ring_rst_n`` and captured on ``clk`` at every job
+start. Software must write it before the job whose keys are internal keys,
+as the interface note says. Nothing changes at the top's ports, and the
+partition's pins, outline and clock pin are those of the base.
 
 What is not closed
 ------------------

@@ -25,3 +25,9 @@ route-02,2026-12-23,merge_core,final,16,85654,17682,0.0,0.0,0.0,3542,0,first fin
 route-03,2026-12-23,merge_core,final,16,,17677,-4.4,-4.4,0.0,3739,0,every port buffered and the outline frozen; 1202 band gcells over the adjusted capacity; one bank read enable at -4.4 ps by the flow's extraction
 top-route-01,2026-12-23,neuse_mrg,final,16,,,0.0,0.0,0.0,,0,top on partition views written without wire delay; flat timing then gave setup -226.3 ps and hold -76.1 ps at SS
 top-route-02,2026-12-23,neuse_mrg,final,16,,121746,0.0,0.0,0.0,249,0,top on views timed on extracted wires; own timing meets; flat timing setup -56.7 ps at SS and hold -17.9 ps at FF (listed)
+reorder-01,2026-12-24,merge_core,groute,16,,16769,-221.3,,,2099,,chains reordered after the tree by nearest leaf: 1861 hold buffers but the band overflow and setup at global route worse; dropped (runs/hold-buffers.rst)
+reorder-02,2026-12-24,merge_core,groute,16,,16732,-233.2,,,1895,,leaves by median place in the stitched order: 1767 hold buffers; dropped
+reorder-03,2026-12-24,merge_core,groute,16,,16975,-106.6,,,1393,,regrouped in windows of 32 flops: 4330 hold buffers; dropped
+reorder-04,2026-12-24,merge_core,droute,16,,17441,-222.0,,,1568,0,next of 64 flops by distance plus a leaf penalty: 4700 hold buffers, links as short as stitched, setup -222 ps after detailed routing; dropped
+route-04,2026-12-24,merge_core,final,16,84821,17630,0.0,0.0,0.0,1285,0,20 ps input minimum; hold margin 5 ps; banks three levels up the tree; fill_ready budget 266/560 ps; 8871 hold buffers; flow's extraction meets setup and hold
+top-route-04,2026-12-24,neuse_mrg,final,16,49535,122278,0.0,0.0,0.0,309,0,chains through the cores first; partitions balanced by their mean register latency (-8.6 to -22.7 ps at SS on extracted wires); M5 straps at 2.7 um; flat timing passes func at every corner, shift hold -8.87 ps at TT on scan_out ports (listed)
