@@ -310,7 +310,7 @@ signoff: handoff
 	for level in merge_core neuse_mrg; do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) -k check-floorplan check-targets scan-sim-core scan-sim-top xcheck-core xcheck-top \
-		equiv-final-core equiv-final-top flat-timing \
+	$(MAKE) -k check-floorplan check-targets check-pin-order scan-sim-core scan-sim-top xcheck-core xcheck-top \
+		equiv-final-core equiv-final-top flat-timing top-ir \
 		|| status=1; \
 	exit $$status

@@ -115,3 +115,57 @@ after the partition passed gives ``PASS  levels  1 of 1 items passed``. The top'
 workload is 598.9 mW. Each miss stands in ``signoff/pending`` with its figure: the scan entry into
 ``u_core0`` against the equivalence checks as a limit of the configuration (the routed proof stands
 in), and the slack and drop as open work. The top's run took 97 minutes at ``-j 4``.
+
+Closure layouts
+---------------
+
+The partition of route-04 (its bank tap, input minimum and hold margin in ``runs/hold-buffers.rst``)
+and the top of top-route-04 (its clock balance in ``runs/clock-balance.rst``, its grid in
+``runs/top-ir.rst``) were taken to GDS from one checkout. The partition's whole run::
+
+    PASS  slack        36 of 36 items passed, 626 s
+    FAIL  clocks       14 of 16 items passed, 1675 s
+            fail slew/func/TT: 62.929 ps (at most 60), u_fill.g_slot[3].data[127]$_SDFF_PP0_/CLK; 3 of 16496 pins over
+    PASS  ir           2 of 2 items passed, 1704 s
+    PASS  mutants      2 of 2 items passed, 2364 s
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 7.4797e+05, recorded as 7.2935e+05 (within 1.46e+04)
+    SIGNOFF FAIL merge_core (not signed off): 27 passed; failed: clocks, record; ...
+
+Setup is +13.0 ps at SS and hold +5.3 ps at FF, power 138.0 mW, drop 0.75% against 1.2%. The three
+clock pins hang on one leaf of six sinks in the band, whose BUFx12f sits away from them; the flow
+checks clock slew at SS and FF, not at TT. ``runs/signoff.csv`` now holds this run's figures.
+
+The top's power and drop, in a run of their own once the partition's run had ended::
+
+    PASS  power        4 of 4 items passed, 532 s
+            note: each merge_core counts with the 138 mW of its own run
+    OPEN  ir           0 of 2 items passed, 1203 s
+            fail drop/VDD: 4.733 % (at most 0.8), 33.1 mV at u_core2 (349.12, 75.06) [open: tool: ...]
+            fail drop/VSS: 4.5669 % (at most 0.8), 32 mV at u_core2 (348.963, 75.06) [open: tool: ...]
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail merge_core: build/signoff/merge_core/report.json says FAIL
+    figures: power_mw=599.1
+
+``make top-ir`` on the same layout and powers reads 0.697% on VDD and 0.642% on VSS.
+
+The top's own run of every other check ended at its DRC step when the session's processes were
+stopped; every check that had finished passed::
+
+    PASS  equiv        6 of 6 items passed, 347 s
+    PASS  rtl          6 of 6 items passed, 617 s
+    PASS  slack        36 of 36 items passed, 2564 s
+    PASS  mutants      2 of 2 items passed, 2934 s
+    PASS  clocks       16 of 16 items passed, 3236 s
+    PASS  lvs          7 of 7 items passed, 3440 s
+
+Its timing reports give setup +3.9 ps at SS and hold +9.4 ps at FF in both modes. The equivalence
+checks pass with only the scan outputs listed as inserted, now that the chains pass the cores first.
+The routing, DRC and goal checks were run again in a run of their own (below).
+
+The partition's run with ``--release`` gave the same verdict, with the listed clock slew counted as
+open and so failing the release bars::
+
+    FAIL  clocks       14 of 16 items passed, 3131 s
+            fail slew/func/TT: 62.929 ps (at most 60), ... [open: ...]
+    SIGNOFF FAIL merge_core (not signed off): 27 passed; failed: clocks, record; ...

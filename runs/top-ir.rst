@@ -59,6 +59,9 @@ The M6 and M7 straps and the M7 pins are unchanged.
      - 0.805%
      - 0.815% with the partitions at no power
    * - M5 straps at 2.7 um (route-04)
-     - see ``runs/runs.csv``
-     - see ``runs/runs.csv``
-     - see ``runs/signoff.csv``
+     - 0.697%, at ``u_core0``
+     - 0.642%, at ``u_core3``
+     - 4.733% on VDD and 4.567% on VSS, at the middle of ``u_core2`` (listed, tool)
+
+With the new straps the top's own cells no longer set the worst point: it moved to the partitions'
+terminals. At ten times the partitions' power the check reads 6.97% and fails, as it must.

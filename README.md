@@ -11,45 +11,49 @@ ring. The kit is ASAP7, and the core clock is 1.175 GHz (851 ps) at SS,
 
 ![Routed neuse_mrg top: four merge_core partitions under the strip with the staging memories](doc/images/neuse_mrg_final.png)
 
-The partition `merge_core` is signed off (SIGNOFF PASS); the top
-`neuse_mrg` is not (SIGNOFF FAIL on equivalence at the scan entry of
-`u_core0`, 3.4 ps of setup, 4.4 ps of minimum period and the static drop).
-Both levels are routed to GDS with scan chains and clock trees, and the
-RTL is frozen (see below). The open items are listed under Status and in
-`signoff/pending`; `runs/final-layouts.rst` holds excerpts of both
-sign-off reports.
+Neither level is signed off. The partition `merge_core` passes 27 of the
+sign-off command's checks and misses clock slew at TT on three clock pins
+(62.9 ps against 60 ps); the top `neuse_mrg` is held by that through its
+levels check, and the command draws each partition's whole current at one
+node, which reads 4.7% of drop where the project's own check, with the
+current spread over the partition's supply pins, reads 0.70%. Every miss
+stands in `signoff/pending` with its figure and cause, and the Status
+section below lists what is closed and what is open. The internal-key ECO
+revision is built beside the base (see *ECO revision*).
 
 ## Targets and results
 
-Layout figures come from the flow at commit `d369df2` (runs route-03 and
-top-route-02 in `runs/runs.csv`, reproduced by a CI rehearsal on a clean
-clone), sign-off figures from whole runs of the sign-off command on those
-layouts (`runs/signoff.csv`). They rest on the kit's fakeram and fakeregfile abstracts,
-whose timing views are typical only, so timing and power are estimates.
+Layout figures come from the flow at commit `22d3b02` (runs route-04 and
+top-route-04 in `runs/runs.csv`); sign-off figures come from whole runs of
+the sign-off command on those layouts (`runs/signoff.csv`, excerpts in
+`runs/final-layouts.rst`). They rest on the kit's fakeram and fakeregfile
+abstracts, whose timing views are typical only, so timing and power are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, partition | 851 ps | sign-off: setup +4.2 ps, hold +6.1 ps; the flow's own extraction leaves one bank read enable at -4.4 ps (listed) | sign-off of route-03 |
-| core clock at SS, top | 851 ps | sign-off: setup -3.4 ps on 2 endpoints, minimum period -4.4 ps at the partitions' clock pins, hold +8.7 ps (listed) | sign-off of top-route-02 |
-| flat timing across both levels | no negative slack | setup -56.7 ps at SS (175 endpoints into the lower partitions' landing storage), hold -17.9 ps at FF on read address ports (listed) | `make flat-timing` on top-route-02 |
+| core clock at SS, partition | 851 ps | sign-off: setup +13.0 ps, hold +5.3 ps (FF); the flow's own extraction meets both | sign-off of route-04 |
+| core clock at SS, top | 851 ps | sign-off: setup +3.9 ps at SS, hold +9.4 ps at FF, in both modes; the flow's own extraction meets both | sign-off of top-route-04 |
+| flat timing across both levels | no negative slack | functional mode passes at SS, TT and FF (setup +6.3 ps at SS, hold +5.7 ps at FF); shift mode misses hold on the top's scan outputs by up to 8.9 ps at TT (listed) | `make flat-timing` on top-route-04 |
 | ring clock | 10 ns, asynchronous | crossings pass at both levels | sign-off |
-| records per 1,000 cycles | 200 per core, 800 at top | 200.0 per core, 802 at top | bench workload runs |
-| instances | about 60,000 per core, 30,000 top | 64,471 per core at synthesis (WAYS = 16), 85,654 routed; 18,545 top logic at synthesis | synth-01, synth-04, route-02 |
-| SLVT share | at most 32% | 17.2% partition, 6.3% top, routed | `make check-targets` |
-| partition utilization | 62% | outline at 62% of the frozen netlist; 65.1% placed, 70.2% routed (listed) | route-03 |
+| records per 1,000 cycles | 200 per core, 800 at top | 200.0 per core, 802 at top; the same in the ECO revision with the mode on | bench workload runs |
+| instances | about 60,000 per core, 30,000 top | 64,446 per core at synthesis (WAYS = 16), 84,821 placed and routed; 18,855 top logic at synthesis | route-04 |
+| SLVT share | at most 32% | 18.9% partition, 6.8% top, routed | `make check-targets` |
+| partition utilization | 62% | outline at 62% of the frozen netlist; 65.0% placed, 70.0% routed with 8,871 hold buffers, 6,379 of them on scan links (listed) | route-04 |
 | partition outline | about twice as wide as tall | core 214.002 x 117.720 um (1.82 : 1), die 216.162 x 119.880 um | frozen |
 | top outline | | core 468.342 x 375.840 um, die 470.502 x 378.000 um | frozen |
 | channels between partitions | at most 12 um | 11.50 um between columns, 11.88 um between rows | `make check-targets` |
-| pin sides and order | AXI on north, bytes alternating; ring, clocks, scan on west | all pins on their edges, 622 north pins in file order, 64 bytes alternating | `make check-targets` |
+| pin sides and order | AXI on north, bytes alternating; ring, clocks, scan on west | all pins on their edges, 622 north pins in the committed file's order, 64 bytes alternating | `make check-targets` |
 | layers | partitions M1 to M5, top M1 to M7 | sign-off routing check passes at both levels | sign-off |
-| bank-channel global route | no overflow | 1,202 gcells in the band over the 25%-adjusted capacity, none over the real tracks; detailed routing closes with 0 violations (listed) | route-03 |
-| router violations | none | 0 at both levels | route-03, top-route-02 |
-| port-register skew | within 5% of the period | partition -12.1 to +18.8 ps, top -23.5 to -3.6 ps at SS | flat timing, repair stage |
-| partition clock pins | balanced by the views' insertion delay | +2.1 to +6.5 ps at SS by the views; 46 to 50 ps late by flat timing | `make check-targets`, `make flat-timing` |
-| static IR drop | 1.2% partition, 0.8% top | partition passes; top 4.74% at u_core2's supply terminal (listed) | sign-off |
-| scan | eight clk chains and one ring_clk chain per partition, nine at top | all chains whole; every chain shifts a pattern through at both levels | `make scan-sim-core`, `make scan-sim-top` |
-| coverage | 90% of lines and branches | 100% and 99.5% partition, 99.8% and 99.4% top | sign-off, `runs/mutants.rst` |
-| mutants | 85% of 30 | 27 of 30 at each level | `runs/mutants.rst` |
+| bank-channel global route | no overflow | 1,285 gcells in the band over the 25%-adjusted capacity, none over the real tracks; detailed routing closes with 0 violations (listed) | route-04 |
+| router violations | none | 0 at both levels | route-04, top-route-04 |
+| port-register skew | within 5% of the period | partition -12.4 to +26.6 ps, top -26.0 to +2.0 ps at SS | flat timing of top-route-04 |
+| partition clock pins | balanced against the top's registers | -22.7 to -6.1 ps at SS and -4.4 to +6.4 ps at FF on extracted wires, by each partition's mean register latency | `make check-targets` |
+| clock slew at TT | at most 60 ps | partition 62.9 ps on 3 pins of one leaf (listed) | sign-off of route-04 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.75%; top 0.70% (VDD) and 0.64% (VSS) with each partition's current over its supply pins (`make top-ir`); the command's one-node model reads 4.73% (listed, tool) | sign-off, `make top-ir` |
+| scan | eight clk chains and one ring_clk chain per partition, nine at top | all chains whole; every chain shifts a pattern through at both levels; the top's chains pass cores 0 to 3 and then the top's own flops | `make scan-sim-core`, `make scan-sim-top` |
+| coverage | 90% of lines and branches | 100% and 99.5% partition; the top passes the bar | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | sign-off, `runs/mutants.rst` |
 
 ## RTL freeze
 
@@ -57,7 +61,19 @@ The RTL is frozen at commit `a94f4ab`. The partition outline was derived
 from that netlist at 62% utilization and is kept by the floorplan's
 `frozen_outline` setting; the top's outline follows from it. Later RTL
 changes need a reason from a report, a review or a failing test, and the
-outlines do not move.
+outlines do not move. Since the freeze only a comment of the top's RTL has
+changed, to give the new chain order.
+
+## ECO revision
+
+The internal-key compare mode (bit 0 of `CORE_CTRL`) is a functional ECO
+on the frozen base: `doc/eco.rst` plans it, the *Internal-key revision*
+section of `doc/interface.rst` specifies it, and its design review is the
+ECO section of `doc/design_review.rst`. The RTL and testbench changes are
+the patches in `eco/`, which make applies to copies under `build/eco`; the
+frozen RTL and scripts still rebuild the base. `make eco-core` adds the
+change to the routed base partition as a scripted stage, and the top keeps
+its base database and reads the ECO partition's views. ECO_STATUS
 
 ## Status
 
@@ -66,50 +82,55 @@ Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), the review table
   (`doc/design_review.rst`) and the integration notes
   (`doc/integration.rst`).
-- RTL of both levels, the reference model and both self-checking benches.
+- RTL of both levels, the reference model and both self-checking benches;
+  the benches also run at `WAYS` = 8 (`make bench-ways8`, review R11).
 - Synthesis at full size, proved equal to the RTL; the routed netlist of
-  each level proved equal to the RTL.
+  each level proved equal to the RTL. The top's chains now pass the cores
+  before the top's own flops, so the command's equivalence checks pass at
+  the top with only the scan outputs listed as inserted.
 - Floorplan, pins, power grid, scan, placement, clock tree, global and
   detailed routing, repair on extracted wires and GDS at both levels, and
-  the hand-off views (`make handoff`).
+  the hand-off views of each mode and corner (`make handoff`).
+- Flat timing in functional mode at every corner, with each partition's
+  clock pin balanced by its mean register latency
+  (`runs/clock-balance.rst`).
+- The bank read enable, which the flow's extraction had left at -4.4 ps:
+  the banks' clock tap is now set by the hold that it must cover
+  (`runs/hold-buffers.rst`).
 - The project's own checks, each seen to fail on its own bad input: the
   floorplan check, the target check, the scan shift simulation, the
-  four-state reset check, flat timing and the routed equivalence proof.
+  four-state reset check, flat timing, the routed equivalence proof, the
+  top's drop check and the pin-order check.
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's static drop is 4.74% against 0.8%, worst at the supply
-  terminal of `u_core2`, where the partition's 138.1 mW is drawn.
-- The top misses setup by 3.4 ps on two fill data bits into core 2 and
-  the minimum period by 4.4 ps at the partitions' clock pins, from the
-  partition's own worst path.
-- The sign-off command's equivalence checks count the top chains' entry
-  into `u_core0` as changed block inputs, since its configuration can list
-  only ports as rewired; the routed proof (`make equiv-final-top`) stands
-  in.
-
-- Flat timing across the hierarchy misses by 56.7 ps of setup at SS and
-  17.9 ps of hold at FF, on paths that the top's own timing on the
-  partition views meets; the views and the top's clock tree need another
-  round.
+- Clock slew at TT in the partition: 62.9 ps against 60 ps on three clock
+  pins of one leaf in the band. The flow checks clock slew at SS and FF
+  only. A fix of the routed leaf changes the partition's views and so
+  rebuilds the top, for which this session had no time left. The top's
+  levels check fails with it.
+- The command's static drop at the top (4.73% on VDD, 4.57% on VSS) comes
+  from its drawing each partition's current at one node; `make top-ir`
+  stands in and passes (`runs/top-ir.rst`).
+- Flat timing in shift mode: the top's scan outputs miss hold by 1.5, 8.9
+  and 0.5 ps at SS, TT and FF, against the mean of all levels' registers.
 - The partition's band overflows at global route against the 25%-adjusted
-  capacity, though detailed routing closes.
-- The partition's routed utilization is 70.2% against 62%, from the clock
-  tree and about 9,000 hold buffers.
-- The flow's own extraction leaves the partition 4.4 ps short on one bank
-  read enable, which sign-off's extraction passes.
-- Two partition mutants survive with no judgement (see `runs/mutants.rst`).
-- The locked `cells` limits are twice the specification's estimates.
-- No directed run for review finding R11, which needs `WAYS` = 8; see
-  the review table.
-- The ECO revision has not been started.
+  capacity, though detailed routing closes (1,285 gcells). The attempt
+  that the band record names (each parser pair and its tree node beside
+  its banks) was not made; four chain orders by clock leaf made it worse.
+- The partition's routed utilization is 70.0% against 62%, from the
+  clock tree and 8,871 hold buffers, most of them on scan links.
+- Mutants that survive without the command's proof: two at the partition
+  and five at the top (`runs/mutants.rst`).
+- No `signoff run --release` passes while these are open; the release
+  runs are recorded in `runs/final-layouts.rst`.
 
 ## Building and testing
 
 The project needs the sign-off command `signoff` (1.6d), the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout,
-Verilator and the four tools named in `tools/README.rst`, which also says
-which tool runs each step.
+Verilator, z3 (the ECO patch's proofs) and the four tools named in
+`tools/README.rst`, which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
@@ -124,6 +145,11 @@ which tool runs each step.
 | `make flat-timing` | flat timing across the hierarchy |
 | `make equiv-final-core`, `make equiv-final-top` | routed netlists against the RTL |
 | `make pictures` | layout pictures in `doc/images/` |
+| `make top-ir`, `make test-top-ir` | the top's static drop with each partition's current spread over its supply pins, and its failing case |
+| `make check-pin-order`, `make pin-order` | compare or write the committed pin order of the top's north edge |
+| `make bench-ways8`, `make test-bench-ways8` | both benches at `WAYS` = 8, and the check's failing case |
+| `make synth-eco`, `make bench-eco` | the ECO's patched sources: synthesis and benches |
+| `make eco-core`, `make equiv-eco-core`, `make test-equiv-eco` | the ECO on the routed partition, its proof against the patched sources, and the proof's failing case |
 
 CI runs `.ci/run`, which calls `make ci`. Build results go under `build/`.
 
