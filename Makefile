@@ -193,6 +193,7 @@ views-core merge_core-views: build/merge_core/views/done
 views-top neuse_mrg-views: build/neuse_mrg/views/done
 handoff: build/merge_core/views/done build/neuse_mrg/views/done build/merge_core/final/final.gds \
 	build/neuse_mrg/final/final.gds build/merge_core/abstract/done
+	$(MAKE) eco-gds-core eco-abstract-core eco-views-core eco-gds-top
 
 # PIN ORDER, PICTURES AND FLOORPLAN CHECKS
 # The top's north pin order is committed with its generator. pin-order writes it anew from the RTL, and
@@ -313,4 +314,8 @@ signoff: handoff
 	$(MAKE) -k check-floorplan check-targets check-pin-order scan-sim-core scan-sim-top xcheck-core xcheck-top \
 		equiv-final-core equiv-final-top flat-timing top-ir \
 		|| status=1; \
+	$(MAKE) eco-designs bench-eco equiv-eco-core || status=1; \
+	for level in merge_core neuse_mrg; do \
+		$(SIGNOFF) run signoff/$${level}_eco.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$${level}_eco || status=1; \
+	done; \
 	exit $$status

@@ -547,6 +547,148 @@ carry remapping of the modules' own cells, and the two errors happen to
 cancel in their sum. None of the synthesis figures measures the change
 that the layout gets. That is the netlist edit above.
 
+Layout change
+-------------
+
+The change reaches the layout as a stage on the routed partition,
+``flow/eco.tcl`` (``make eco-core``). It reads
+``build/merge_core/final/final.odb`` and leaves it as it is. The stage
+writes the frozen netlist from that database, and
+``scripts/eco_patch.py`` computes the edit against the synthesis of the
+patched sources (see the run record of the change for how the edit is
+found and proved). The stage then applies the edit to a copy:
+
+- New cells are placed at the mean of the pins that they connect to and
+  legalized with every base cell locked.
+- A new input on a base net that has a buffer tree takes the copy whose
+  driver lies nearest, through buffers and pairs of inverters. The
+  ``clk`` reset, whose register drives a single inverter in the base,
+  would otherwise take every new reset load on its own output.
+- Each new flop takes the clock leaf of the nearest register with the
+  same ungated clock source, the scan enable of the nearest scan flop,
+  and a place in the chain of its own clock just ahead of the nearest
+  flop of that clock.
+- Logic left without loads is swept, every touched net is routed again,
+  and the repair on extracted wires of the repair stage runs.
+
+The stage writes ``build/merge_core/eco/eco.odb``, ``eco.def`` and
+``merge_core.v``, then checks the result against the base. It fails on
+any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+   * - instances added or moved against the base
+     - 400
+   * - flops added
+     - 4
+   * - gates added
+     - 120, unless ``signoff/pending`` lists ``merge_core_eco_gates``
+   * - setup and hold WNS
+     - the base's (0 where the base meets), unless
+       ``merge_core_eco_setup`` or ``merge_core_eco_hold`` is listed
+   * - router violations and wiring faults
+     - 0
+   * - clock tree cells, outline, pins and macros
+     - unchanged
+   * - clock path of each new flop, traced back from its clock pin
+     - its own clock port, with no clock gate on the way
+   * - chains, traced again from every scan input
+     - each ends at its own scan output, and each new flop sits on a
+       chain of its own clock
+
+The stage prints each new flop's clock leaf, clock path, chain and
+position. We ran the clock path and chain checks once on the base
+database with a register behind a clock gate taken as a new flop, and
+they failed on that register alone.
+
+The rest of the change's hand-off follows from the stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make eco-gds-core``
+     - ``build/merge_core/eco/eco.gds``
+   * - ``make eco-abstract-core``
+     - LEF, Liberty per corner and mean latencies in
+       ``build/merge_core/eco/abstract/``
+   * - ``make eco-views-core``
+     - netlist, SDC of both modes and SPEF in ``build/merge_core/eco/views/``
+   * - ``make eco-gds-top``
+     - the base top streamed with the changed partition,
+       ``build/neuse_mrg/eco/eco.gds``
+   * - ``make equiv-eco-core``
+     - proof of the ECO netlist against the patched sources
+   * - ``make test-equiv-eco``
+     - the same proof on the base partition, which must fail
+   * - ``make eco-designs``
+     - design lists of both levels for sign-off, with the patched
+       sources, the patched benches and the runs of ``eco/``
+
+The shift simulation reads the ECO layout with
+``make scan-sim-core SCAN_DEF_merge_core=build/merge_core/eco/eco.def
+scan_dir=build/merge_core/eco/scan``, and ``scan-sim-top`` with the same
+settings runs the base top on the changed partition. The sign-off
+configurations are ``signoff/merge_core_eco.toml`` and
+``signoff/neuse_mrg_eco.toml``. Their ``[frozen]`` tables start from the
+base's final DEF of each level, and each has the goal
+``eco_cells_added_or_moved`` (at most 400 in the partition, none at the
+top).
+
+Measured on the final base partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - gates and flops added (expected 120 and 4)
+     -
+     - 375 and 4
+   * - instances added, removed, resized, moved
+     -
+     - 382, 139, 4, 21
+   * - instances added or moved (limit 400)
+     -
+     - 403
+   * - setup WNS and TNS at SS (ps)
+     - 0.0 and 0.0
+     - -416.8 and -4,836.1
+   * - hold WNS at FF (ps)
+     - 0.0
+     - 0.0
+   * - router violations
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - new flop
+     - clock leaf
+     - chain and position
+   * - ``u_regs.internal_keys``
+     - ``clknet_leaf_1_ring_clk``, 4 cells from ``ring_clk``
+     - chain 8, 116 of 264
+   * - ``u_resolver.internal_keys``
+     - ``clknet_leaf_88_clk``, 11 cells from ``clk``
+     - chain 2, 1,551 of 2,030
+   * - ``u_resolver.u_internal_sync.q``
+     - ``clknet_leaf_72_clk``
+     - chain 3, 315 of 2,030
+   * - ``u_resolver.u_internal_sync.stage1``
+     - ``clknet_leaf_41_clk``
+     - chain 4, 1,929 of 2,030
+
+No clock gate lies on the path of any of the four. The stage fails on
+the instance count and on setup, and the gate count is over the
+expectation. The run record of the change gives the causes.
+
 Verification
 ------------
 

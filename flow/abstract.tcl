@@ -5,27 +5,28 @@ set corner $::env(CORNER)
 set libraries [dict get $corner_libraries $corner]
 
 # VIEW SOURCE
-# The views come from the placed, the clocked or the routed partition (ABSTRACT_SOURCE place, cts or final).
-# Placed views have ideal clocks and the whole clock net's load on the clock pins, so a top balanced on them
-# is only a first guess. The routed views are the ones handed off.
+# The views come from the placed, the clocked or the routed partition (ABSTRACT_SOURCE place, cts or final),
+# or from the routed internal-key change (eco). Placed views have ideal clocks and the whole clock net's load
+# on the clock pins, so a top balanced on them is only a first guess. The routed views are the ones handed off.
 set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "place"}]
-file mkdir build/$level/abstract
+set out [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "build/$level/abstract"}]
+file mkdir $out
 read_db build/$level/$source/$source.odb
 read_libraries
 if {$source ne "place"} { set ::clock_tree_built 1 }
 read_sdc $abstract_sdc
 source $platform/setRC.tcl
-if {$source eq "final"} {
+if {$source in {final eco}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
 }
-write_timing_model -library_name ${design}_$corner build/$level/abstract/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 # MEAN REGISTER LATENCY
 # The top balances each partition's clock pin by the mean latency of the partition's registers. The view's
 # insertion delay, the midpoint of the earliest and latest register, lies well short of it.
-set latency [open build/$level/abstract/${design}_$corner.latency w]
+set latency [open $out/${design}_$corner.latency w]
 puts $latency [format "clk %.1f" [mean_clock_arrival clk]]
 close $latency
 
@@ -41,5 +42,5 @@ if {$corner eq "SS"} {
         odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
         if {[$layer getName] eq $max_layer} break
     }
-    write_abstract_lef -bloat_occupied_layers build/$level/abstract/$design.lef
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

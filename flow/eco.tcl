@@ -335,6 +335,63 @@ foreach entry $new_flops {
 }
 global_connect
 
+# LOADS ON BUFFERED COPIES
+# The patch names a base net by its driver, which for a net with a buffer tree is the register at its root
+# (the new resets on u_reset_sync.reset). A new input on such a net takes the copy whose driver lies nearest,
+# so that the register keeps its own few loads. Repair builds such trees from inverters as well, so a copy
+# is any net behind an even number of them.
+proc buffered_copies {net} {
+    set tree [list [list $net 0]]
+    set copies {}
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        lassign [lindex $tree $index] current inverted
+        if {!$inverted} { lappend copies $current }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set polarity [pass_polarity [$inst getMaster]]
+            if {$polarity eq ""} continue
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend tree [list [$output getNet] [expr {$inverted ^ $polarity}]]
+            }
+        }
+    }
+    return $copies
+}
+proc driver_distance {net x y} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return inf }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    expr {abs($driver_x - $x) + abs($driver_y - $y)}
+}
+set moved_loads 0
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        if {[$net getName] in $created || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set best $net
+        set best_distance [driver_distance $net $x $y]
+        foreach copy [lrange [buffered_copies $net] 1 end] {
+            set distance [driver_distance $copy $x $y]
+            if {$distance < $best_distance} {
+                set best $copy
+                set best_distance $distance
+            }
+        }
+        if {$best eq $net} continue
+        $iterm disconnect
+        $iterm connect $best
+        dict set touched [$net getName] 1
+        dict set touched [$best getName] 1
+        incr moved_loads
+    }
+}
+puts "Loads moved to buffered copies: $moved_loads"
+
 # LEGALIZATION
 set statuses [dict create]
 foreach inst [$block getInsts] {
@@ -441,6 +498,71 @@ foreach key {setup_wns setup_tns hold_wns hold_tns} {
     puts [format "ECO %s: base %s ps, ECO %s ps" $key [dict get $base_slack $key] [dict get $eco_slack $key]]
 }
 
+# NEW FLOPS ON THE CLOCK TREE AND THE CHAINS
+# Each new flop's clock pin is traced back to its port, and a clock gate on the way fails the stage,
+# because a gated synchronizer or register would miss a write made while the core is idle.
+proc clock_path {iterm} {
+    set net [$iterm getNet]
+    set cells {}
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $cells] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend cells $inst
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst getFirstInput] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return [list "" $cells]
+}
+set flop_faults {}
+set flop_roots [dict create]
+foreach entry $new_flops {
+    lassign $entry inst clock
+    lassign [clock_path [$inst findITerm CLK]] root cells
+    set clock_gates [lmap cell $cells { expr {[string match ICG* [[$cell getMaster] getName]] ? [$cell getName] : [continue]} }]
+    dict set flop_roots [$inst getName] $root
+    puts "Clock of [$inst getName]: [llength $cells] cells to '$root', clock gates: [expr {[llength $clock_gates] ? $clock_gates : "none"}]"
+    if {$root ne $clock} { lappend flop_faults "[$inst getName] is clocked from '$root', not $clock" }
+    if {[llength $clock_gates]} { lappend flop_faults "[$inst getName] is clocked through the clock gate [lindex $clock_gates 0]" }
+}
+
+# Every chain is traced again from its scan input, and each new flop is reported with its chain and position.
+set chain_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} { dict set chain_flops [$inst getName] 0 }
+}
+set chain_of [dict create]
+dict for {clock indexes} $chains {
+    foreach index $indexes {
+        set chain [trace_chain $index $clock chain_flops]
+        lappend flop_faults {*}[dict get $chain faults]
+        if {[dict get $chain end] ne "scan_out\[$index\]"} {
+            lappend flop_faults "chain $index ends at '[dict get $chain end]'"
+        }
+        set members [dict get $chain members]
+        foreach entry $new_flops {
+            set name [[lindex $entry 0] getName]
+            set position [lsearch -exact $members $name]
+            if {$position >= 0} { dict set chain_of $name [list $index $clock [expr {$position + 1}] [llength $members]] }
+        }
+    }
+}
+foreach entry $new_flops {
+    set name [[lindex $entry 0] getName]
+    if {![dict exists $chain_of $name]} {
+        lappend flop_faults "$name is on no scan chain"
+        continue
+    }
+    lassign [dict get $chain_of $name] index clock position length
+    puts "Scan of $name: chain $index on $clock, position $position of $length"
+    if {$clock ne [dict get $flop_roots $name]} { lappend flop_faults "$name is on chain $index of $clock" }
+}
+
 # LIMITS
 # The change may add or move at most 400 instances. Up to 120 gates and four flops of new logic are expected.
 # More gates, or slack worse than the base's, fail the stage unless signoff/pending lists the miss with its
@@ -470,4 +592,5 @@ foreach kind {setup hold} {
 if {[clock_tree_states] ne $base_clock_tree} { lappend faults "the clock tree changed" }
 if {[frozen_shapes] ne $base_shapes} { lappend faults "the outline, pins or macros changed" }
 if {$port_misses} { puts "WARNING: port registers further from the mean latency than $port_skew_limit ps" }
+lappend faults {*}$flop_faults
 if {[llength $faults]} { error "eco: [join $faults {; }]" }

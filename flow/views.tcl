@@ -1,11 +1,13 @@
 source flow/common.tcl
-set views build/$level/views
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$level/views"}]
 file mkdir $views
 
 # ROUTED DATABASE
 # Each mode's constraints are written in a session of their own, with the clocks propagated through the built tree.
+# VIEWS_SOURCE names the routed stage (final, or eco for the internal-key change).
 set mode $::env(MODE)
-read_db build/$level/final/final.odb
+set source [expr {[info exists ::env(VIEWS_SOURCE)] ? $::env(VIEWS_SOURCE) : "final"}]
+read_db build/$level/$source/$source.odb
 read_libraries
 set ::clock_tree_built 1
 set sdc [string map [list .func.sdc .$mode.sdc] $sdc]

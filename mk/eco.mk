@@ -40,3 +40,19 @@ $(eco_dir)/merge_core/synth/done: $(eco_dir)/merge_core/synth/inputs.sha256
 	@touch $@
 
 synth-eco: $(eco_dir)/merge_core/synth/done
+
+# SIGN-OFF DESIGN LISTS
+# The list above serves the synthesis, which reads its sources from inside build/eco/. The sign-off command reads
+# paths from the checkout's root, so each level gets a list of its own with the patched sources, the patched
+# benches and the runs of eco/<level>.runs.
+$(eco_dir)/signoff/%.json: designs/%.json eco/%.runs mk/eco.mk $(eco_dir)/src/done $(eco_dir)/bench/done
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		copy = lambda name: sys.argv[3] + name if name.split("/")[0] in ("rtl", "tb") else name; \
+		design["files"] = [copy(name) for name in design["files"]]; \
+		design["bench"]["files"] = [copy(name) for name in design["bench"]["files"]]; \
+		design["bench"]["plusargs"] = [line.strip() for line in open(sys.argv[2]) if line.strip()]; \
+		json.dump(design, sys.stdout, indent=2)' $< eco/$*.runs $(eco_dir)/src/ > $@
+
+.PHONY: eco-designs
+eco-designs: $(eco_dir)/signoff/merge_core.json $(eco_dir)/signoff/neuse_mrg.json

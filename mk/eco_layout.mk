@@ -33,6 +33,39 @@ $(eco_layout_dir)/eco.gds: $(eco_layout_dir)/done flow/gds.tcl scripts/gds.py fl
 
 eco-gds-core: $(eco_layout_dir)/eco.gds
 
+# PARTITION VIEWS
+# The top of the change reads the partition's LEF, one Liberty view per corner (each in a session of its own,
+# as for the base) and the mean register latencies, written from the ECO database to a folder of their own.
+eco_abstract_dir := $(eco_layout_dir)/abstract
+
+$(eval $(call hashed,$(eco_abstract_dir),flow/abstract.tcl $(call layout_inputs,merge_core) \
+	constraints/merge_core.abstract.sdc $(eco_layout_dir)/eco.odb,merge_core eco abstract SS TT FF,$(PNR_VERSION),\
+	$(eco_layout_dir)/done))
+
+$(eco_abstract_dir)/done: $(eco_abstract_dir)/inputs.sha256
+	for corner in SS TT FF; do \
+		CORNER=$$corner ABSTRACT_SOURCE=eco ABSTRACT_DIR=$(eco_abstract_dir) \
+			$(call place_and_route,merge_core,flow/abstract.tcl,$(eco_abstract_dir)/abstract_$$corner.log) || exit 1; \
+	done
+	@touch $@
+
+# Netlist, constraints of both modes and parasitics, as for the base.
+eco_views_dir := $(eco_layout_dir)/views
+
+$(eval $(call hashed,$(eco_views_dir),flow/views.tcl $(call layout_inputs,merge_core) constraints/merge_core.shift.sdc \
+	$(eco_layout_dir)/eco.odb,merge_core eco views,$(PNR_VERSION),$(eco_layout_dir)/done))
+
+$(eco_views_dir)/done: $(eco_views_dir)/inputs.sha256
+	for mode in func shift; do \
+		MODE=$$mode VIEWS_SOURCE=eco VIEWS_DIR=$(eco_views_dir) \
+			$(call place_and_route,merge_core,flow/views.tcl,$(eco_views_dir)/views_$$mode.log) || exit 1; \
+	done
+	@touch $@
+
+.PHONY: eco-abstract-core eco-views-core
+eco-abstract-core: $(eco_abstract_dir)/done
+eco-views-core: $(eco_views_dir)/done
+
 # EQUIVALENCE
 # The ECO's netlist against the patched sources, which mk/eco.mk lays out under build/eco.
 eco_equiv_dir := $(eco_layout_dir)/equiv
@@ -52,3 +85,25 @@ test-equiv-eco: build/merge_core/views/done build/eco/merge_core/synth/done buil
 	EQUIV_SOURCES=build/eco $(call prove_routed,merge_core,build/merge_core/views/merge_core.v,$(eco_equiv_dir)/base,) \
 		> $(eco_equiv_dir)/base.log 2>&1; status=$$?; test $$status -eq 1 -o $$status -eq 2
 	grep -Eq "^EQUIV FAIL merge_core: (not equal|undecided)" $(eco_equiv_dir)/base.log
+
+# TOP OF THE CHANGE
+# The top keeps its base layout and takes the changed partition, whose pins and outline are those of the base.
+# Its stream runs in a folder of its own in which the partition's abstract and GDS lead to the change's.
+eco_top_dir := build/neuse_mrg/eco
+eco_top_stream := $(eco_top_dir)/stream
+
+$(eco_top_dir)/eco.gds: build/neuse_mrg/final/final.def $(eco_layout_dir)/eco.gds $(eco_abstract_dir)/done \
+		flow/gds.tcl scripts/gds.py flow/neuse_mrg/settings.tcl
+	rm -rf $(eco_top_stream)
+	mkdir -p $(eco_top_stream)/build/merge_core/final $(eco_top_stream)/build/neuse_mrg/final
+	ln -s $(CURDIR)/flow $(CURDIR)/scripts $(eco_top_stream)/
+	ln -s $(CURDIR)/build/lef $(eco_top_stream)/build/lef
+	ln -s $(CURDIR)/$(eco_abstract_dir) $(eco_top_stream)/build/merge_core/abstract
+	ln -s $(CURDIR)/$(eco_layout_dir)/eco.gds $(eco_top_stream)/build/merge_core/final/final.gds
+	ln -s $(CURDIR)/build/neuse_mrg/final/final.def $(eco_top_stream)/build/neuse_mrg/final/final.def
+	cd $(eco_top_stream) && $(call stream,neuse_mrg,$(CURDIR)/$(eco_top_dir)/gds.log)
+	mv $(eco_top_stream)/build/neuse_mrg/final/final.gds $@
+	rm -rf $(eco_top_stream)
+
+.PHONY: eco-gds-top
+eco-gds-top: $(eco_top_dir)/eco.gds

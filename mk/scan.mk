@@ -1,9 +1,10 @@
 # SCAN CHAINS AND SHIFT SIMULATION
 # The chains are read from each level's layout: the routed DEF where it is at least as new as the placed one,
 # else the placed DEF. A routed DEF older than the placement belongs to an earlier layout.
+# SCAN_DEF_<level> reads another layout of that level instead, such as build/merge_core/eco/eco.def.
 scan_dir := build/scan
-scan_def = $(shell if [ -f build/$(1)/final/final.def ] && [ ! build/$(1)/place/place.def -nt build/$(1)/final/final.def ]; \
-	then echo build/$(1)/final/final.def; else echo build/$(1)/place/place.def; fi)
+scan_def = $(or $(SCAN_DEF_$(1)),$(shell if [ -f build/$(1)/final/final.def ] && [ ! build/$(1)/place/place.def -nt build/$(1)/final/final.def ]; \
+	then echo build/$(1)/final/final.def; else echo build/$(1)/place/place.def; fi))
 
 # The kit's cell models are for its RVT cells. A copy for each threshold voltage that the layouts use takes
 # their names, and leaves out the clock gate, whose model is the project's own.

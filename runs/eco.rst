@@ -119,3 +119,172 @@ Commands
        -o build/eco/designs/merge_core.json equiv-eco-core EQUIV_THREADS=4
    make -o build/merge_core/views/done -o build/eco/merge_core/synth/done \
        -o build/eco/designs/merge_core.json test-equiv-eco EQUIV_THREADS=4
+
+Final base
+----------
+
+We ran the stage again on the final base partition, which meets setup and hold on its own extraction
+(base WNS 0.0 ps at SS and FF). Two additions to the stage went in first. It now traces each new flop's
+clock pin back to its port and fails on a clock gate on the way, and it traces every chain again from its
+scan input and reports each new flop's chain and position. A new input on a base net with a buffer tree
+also takes the copy whose driver lies nearest, so that the new resets stop loading ``u_reset_sync.reset``
+directly. In this run that moved 19 loads, but not the resets. The reset's tree starts with an inverter,
+which the search did not follow, so ``u_reset_sync.reset`` still drives 17 loads in the ECO (1 in the
+base). The search now follows inverter pairs. On the ECO database it finds 325 copies of that net and
+moves 57 loads, the reset register keeping one, but no stage has run with it yet.
+
+The patch took six rounds of the solver and came out larger than on the earlier bases:
+
+.. code-block:: text
+
+   rebuilt \u_resolver.decision$_SDFFE_PP0P_: 257 new cells
+   round 6: 18 endpoints behind new logic, 0 differ, 0 undecided
+   Sweep: 139 cells without loads removed
+   Loads moved to buffered copies: 19
+   Legalization: 379 new cells, furthest 4.8 um from its estimate
+   Nets to route again: 988, 468 with wires removed
+   Router violations: 0, wiring faults: 0
+   ECO instances: 382 added, 139 removed, 4 resized, 21 moved against the base
+   ECO logic: 375 gates and 4 flops added, 0 tie cells, 139 cells swept
+   Clock of u_regs.internal_keys$_SDFFE_PP0P_: 4 cells to 'ring_clk', clock gates: none
+   Scan of u_regs.internal_keys$_SDFFE_PP0P_: chain 8 on ring_clk, position 116 of 264
+   eco: 403 instances added or moved (limit 400); setup WNS -416.8 ps below the base's 0.0 ps
+
+The repair of the final base restructured the resolver's compare once more, so the patch could reuse
+none of the decision's cone and copied it whole (257 of the 375 gates). That cone is deep. The worst path
+runs from ``u_resolver.step[0]`` through the base's chunk limit into the copied compare and the new
+decision logic, 22 cell levels with one ``AO21x1`` driving 33 loads at 265 ps of slew, to
+``u_resolver.step[5]``, and ends at -416.8 ps. The repair on extracted wires reached -22 ps in its own
+rounds but kept none of it. Fourteen endpoints of the resolver fail, all behind the new logic.
+
+The stage's message in this run leaves out the gate fault. The new clock path check had reused the name
+of the gate count for the clock gates that it found. The two names are now apart, and the figure (375)
+was printed in any case. The stage was not run again after that edit, because the sign-off runs were
+already reading its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final base
+     - ECO
+   * - setup WNS at SS (ps)
+     - 0.0
+     - -416.8
+   * - setup TNS at SS (ps)
+     - 0.0
+     - -4,836.1
+   * - hold WNS at FF (ps)
+     - 0.0
+     - 0.0
+   * - gates and flops added
+     - n/a
+     - 375 and 4
+   * - instances added or moved (limit 400)
+     - n/a
+     - 403 (382 and 21)
+   * - cells removed, resized
+     - n/a
+     - 139, 4
+   * - router violations
+     - 0
+     - 0
+
+The four new flops sit on ungated leaves (``u_regs.internal_keys`` on ``clknet_leaf_1_ring_clk``, the
+three ``clk`` flops 11 cells below ``clk``) and on chains 8, 2, 3 and 4. The shift simulation of the ECO
+layout passed on all nine chains (chains 2, 3 and 4 at 2,030 flops, chain 8 at 264), and so did the base
+top's on the changed partition. The proof of the ECO netlist against the patched sources passed
+(``EQUIV PASS merge_core: 3074 points, 24 s``), and the base partition failed against them as it must
+(undecided after 165 s).
+
+The partition's sign-off (``signoff/merge_core_eco.toml``) ran twice. The first run was stopped by the
+machine's memory limit after 34 minutes, with the checks up to ``ir`` done, and the second ran whole:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 307 s
+           note: clock_tree: frozen.except allows 4 changes
+   PASS  equiv        6 of 6 items passed, 370 s
+   PASS  crossings    7 of 7 items passed, 578 s
+   FAIL  slack        34 of 36 items passed, 1024 s
+           fail setup/func/SS: -0.38526 ns (at least 0), u_resolver.step[0]$_SDFFE_PP0P_/QN to
+             u_resolver.step[5]$_SDFFE_PP0P_/D; 13 of 34411 endpoints miss, by 4.385 ns in all
+           fail setup/func/TT: -0.029818 ns (at least 0), the same path; 7 of 34411 endpoints miss
+   PASS  power        4 of 4 items passed, 2034 s
+   PASS  bench        16 of 16 items passed, 2254 s
+   PASS  ir           2 of 2 items passed, 2560 s
+   FAIL  clocks       14 of 16 items passed, 2576 s
+           fail slew/func/TT: 62.929 ps (at most 60), u_fill.g_slot[3].data[127]$_SDFF_PP0_/CLK; 3 of 16500 pins over
+   PASS  drc          3 of 3 items passed, 3263 s
+   PASS  gatesim      24 of 24 items passed, 3294 s
+   PASS  mutants      2 of 2 items passed, 3500 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail eco_cells_added_or_moved: 403 (at most 400)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for merge_core_eco: run once with --record, and commit it
+   SIGNOFF FAIL merge_core_eco (not signed off): 26 passed; failed: slack, clocks, goals, record
+
+The frozen check counts 382 cells added, 139 removed, 4 resized and 21 moved, as the stage did. The
+clock slew miss is the base's own leaf in ``u_fill.g_slot[3]``, which the frozen clock tree keeps. Power
+on the workload is 137.9 mW and the static drop 0.75%. Each miss stands in ``signoff/pending`` under the
+ECO's keys.
+
+The top's sign-off (``signoff/neuse_mrg_eco.toml``) runs the base top with the ECO partition's views and
+stream. Its power and drop checks read the partition's run, which did not exist yet when they came up, so
+both ended in an error and were run again alone (``--only power,ir,levels``) once the partition's run had
+finished. Up to that point the top showed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 630 s
+   PASS  lvs          7 of 7 items passed, 1449 s
+   PASS  rtl          6 of 6 items passed, 1707 s
+   PASS  gatesim      24 of 24 items passed, 4029 s
+   FAIL  slack        33 of 36 items passed, 5013 s
+           fail setup/func/SS: -0.028953 ns (at least 0), u_core1/fill_ready to
+             u_fill.g_entry[0].value[4]$_DFF_P_/D; 2 of 15707 endpoints miss, by 0.03317 ns in all
+           fail min_period/func/SS: -0.41676 ns (at least 0), u_core0/clk; 4 of 4 endpoints miss
+           fail min_period/func/TT: -0.05018 ns (at least 0), u_core0/clk; 4 of 4 endpoints miss
+   ERROR power        0 of 1 items passed, 5131 s
+           error run: macro.report: there is no file build/signoff/merge_core_eco/report.json
+
+The minimum period is the partition's own worst path carried in its slow and typical views. The setup
+miss at the top comes from the partition's ``fill_ready`` output, which in the ECO leaves
+``u_reset_sync.reset`` after 126 ps, since that register drives the new reset loads (17 loads, against a
+single inverter in the base) (-22.8 ps at the partition's port in the stage's own report). The inverter-pair search above
+is meant to take those loads off it.
+
+In the run of those three checks alone the top's power passed with each partition at the 137.9 mW of its
+own run (``PASS  power  4 of 4 items passed, 701 s``). The drop, the levels check and the rest of the whole
+run (``build/signoff/neuse_mrg_eco`` and ``build/signoff/neuse_mrg_eco.power``) had not ended when this
+record was written, so the top's verdict is not recorded here. The levels check cannot pass while the
+partition's run fails.
+
+Open
+~~~~
+
+- The stage fails on 403 instances added or moved against the limit of 400, which ``signoff/pending``
+  cannot excuse, and on setup (-416.8 ps, listed as ``merge_core_eco_setup``). The gates are listed as
+  ``merge_core_eco_gates``. A patch that reuses the base's compare instead of copying it would mend all
+  three, and needs the generator to match the restructured cone, which was not tried.
+- The views, GDS, proof and shift simulation were made from the database of the failed stage, with make
+  told to take ``build/merge_core/eco/done`` as made.
+- The search of buffered copies through inverter pairs was checked on the ECO database only. The stage has
+  not run with it, so its effect on ``fill_ready`` and on the top's setup miss is not measured.
+- The record check of both levels fails until ``runs/signoff.csv`` has a row for ``merge_core_eco`` and
+  ``neuse_mrg_eco`` from a run with ``--record``.
+
+Commands
+~~~~~~~~
+
+.. code-block:: text
+
+   make -o build/lef/fakeregfile_128x64.lef -o build/merge_core/repair/done \
+       -o build/eco/merge_core/synth/done eco-core PNR_THREADS=6
+   make -o build/merge_core/eco/done eco-gds-core eco-abstract-core eco-views-core eco-gds-top
+   make -o build/merge_core/eco/done -o build/eco/merge_core/synth/done equiv-eco-core test-equiv-eco
+   make scan-sim-core scan-sim-top SCAN_DEF_merge_core=build/merge_core/eco/eco.def \
+       scan_dir=build/merge_core/eco/scan
+   make eco-designs
+   signoff run signoff/merge_core_eco.toml -j 4 --out build/signoff/merge_core_eco
+   signoff run signoff/neuse_mrg_eco.toml -j 4 --out build/signoff/neuse_mrg_eco
