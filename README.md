@@ -73,7 +73,19 @@ ECO section of `doc/design_review.rst`. The RTL and testbench changes are
 the patches in `eco/`, which make applies to copies under `build/eco`; the
 frozen RTL and scripts still rebuild the base. `make eco-core` adds the
 change to the routed base partition as a scripted stage, and the top keeps
-its base database and reads the ECO partition's views. ECO_STATUS
+its base database and reads the ECO partition's views.
+
+The ECO revision is not signed off. On route-04 the stage added 375 gates
+and 4 flops, against the 120 and 4 that the plan expects, and 382 cells
+added and 21 moved, against at most 400 together. The ECO netlist is
+proved equal to the patched RTL, the new flops sit on existing leaves and
+chains, and the clock tree, macros, pins and outline are unchanged. The
+partition's ECO sign-off run passes every check but four: setup at SS and
+TT (-385 ps, on the resolver's decision path, which the mode lengthens and
+the stage's repair did not close), the base's listed clock slew at TT, the
+goal on cells added or moved (403), and the record, which holds only the
+base's figures. The workload measures 200 records per 1,000 cycles per
+core and 802 at the top with the mode on. `runs/eco.rst` has the run.
 
 ## Status
 
@@ -124,6 +136,25 @@ Open (each with its figure in `signoff/pending`):
   and five at the top (`runs/mutants.rst`).
 - No `signoff run --release` passes while these are open; the release
   runs are recorded in `runs/final-layouts.rst`.
+
+## Release 1.0
+
+Release 1.0 is the commit titled "Release 1.0". It hands over both
+revisions from the best routed databases, route-04 and top-route-04 and
+the ECO stage on them, and neither revision is signed off at either level:
+
+| level | base revision | ECO revision |
+|---|---|---|
+| `merge_core` | SIGNOFF FAIL: clock slew at TT on 3 pins (listed); the record then held older figures, now replaced | SIGNOFF FAIL: setup -385 ps, the base's clock slew, 403 cells added or moved, record |
+| `neuse_mrg` | every check that ran passes but the drop (open, tool) and levels (the partition); routing passes, and the DRC step, run again alone, had not ended when this was written | the run had not ended when this was written; slack failed (setup -29.0 ps, minimum period -416.8 ps from the partition's path) |
+
+`signoff run --release` was run on the base partition only, and failed as
+its whole run did, since a listed miss is open to the release bars. It was
+not run on the top or on the ECO revision, for lack of time, and could not
+pass while the misses above are open. The layouts and sign-off runs come
+from a build of the layout files of this commit in a separate checkout,
+stage by stage; one `make signoff` from a clean checkout was not run end to
+end in this session.
 
 ## Building and testing
 
