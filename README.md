@@ -146,7 +146,7 @@ the ECO stage on them, and neither revision is signed off at either level:
 | level | base revision | ECO revision |
 |---|---|---|
 | `merge_core` | SIGNOFF FAIL: clock slew at TT on 3 pins (listed); the record then held older figures, now replaced | SIGNOFF FAIL: setup -385 ps, the base's clock slew, 403 cells added or moved, record |
-| `neuse_mrg` | every check that ran passes but the drop (open, tool) and levels (the partition); routing passes, and the DRC step, run again alone, had not ended when this was written | the run had not ended when this was written; slack failed (setup -29.0 ps, minimum period -416.8 ps from the partition's path) |
+| `neuse_mrg` | every check that ran passes but the drop (open, tool) and levels (the partition); routing and DRC pass in a run of their own, whose goals were not judged for want of the bench and size figures | the run had not ended when this was written; slack failed (setup -29.0 ps, minimum period -416.8 ps from the partition's path) |
 
 `signoff run --release` was run on the base partition only, and failed as
 its whole run did, since a listed miss is open to the release bars. It was
