@@ -80,6 +80,7 @@ $(call hashed,build/$(1)/$(2),flow/$(2).tcl $(call layout_inputs,$(1)) \
 
 build/$(1)/$(2)/done: build/$(1)/$(2)/inputs.sha256
 	$$(call place_and_route,$(1),flow/$(2).tcl,build/$(1)/$(2)/$(2).log)
+	$$(after_$(1)_$(2))
 	@touch $$@
 
 .PHONY: $(1)-$(2) $(2)-$(4)
@@ -112,7 +113,7 @@ $(eval $(call layout_stage,neuse_mrg,place,scan_stitch,top))
 
 # CLOCK TREE AND ROUTING
 # Each stage reads the previous stage's database and writes its reports beside its log. The repair after
-# detailed routing writes the final database and DEF to build/<level>/final/.
+# detailed routing writes the final database and DEF to build/<level>/final/ (at the top, the closing stage below).
 layout_extra_merge_core_cts = flow/reports.tcl tools/layout_hooks.tcl
 layout_extra_merge_core_groute = flow/reports.tcl
 layout_extra_merge_core_droute = flow/reports.tcl tools/layout_hooks.tcl
@@ -131,6 +132,31 @@ $(eval $(call layout_stage,neuse_mrg,droute,groute,top))
 $(eval $(call layout_stage,merge_core,repair,droute,core))
 $(eval $(call layout_stage,neuse_mrg,repair,droute,top))
 
+# CLOSING STAGE AT THE TOP
+# The router's own extraction reads the top's long wires faster than the open router's (flow/extract.tcl). The
+# top's repaired layout is kept in build/neuse_mrg/repair/, timed there on the open router's parasitics, mended,
+# routed again where touched and written to build/neuse_mrg/final/; the final layout is then extracted and
+# timed again, and a miss that signoff/pending does not list stops the stage.
+after_neuse_mrg_repair = cp build/neuse_mrg/final/final.odb build/neuse_mrg/repair/repair.odb && \
+	cp build/neuse_mrg/final/final.def build/neuse_mrg/repair/repair.def
+close_dir = build/neuse_mrg/close
+$(eval $(call hashed,$(close_dir),flow/close.tcl flow/extract.tcl $(call layout_inputs,neuse_mrg) flow/reports.tcl \
+	tools/layout_hooks.tcl build/merge_core/abstract/*.lib build/merge_core/abstract/*.lef \
+	build/neuse_mrg/repair/repair.odb build/neuse_mrg/repair/repair.def,neuse_mrg close,$(PNR_VERSION); $(OPENROAD) -version,\
+	build/neuse_mrg/repair/done))
+
+$(close_dir)/done: $(close_dir)/inputs.sha256
+	LEVEL=neuse_mrg DEF=build/neuse_mrg/repair/repair.def SPEF=$(close_dir)/before.spef \
+		$(OPENROAD) -no_init -exit flow/extract.tcl > $(close_dir)/extract_before.log 2>&1
+	CLOSE_STEP=repair SPEF=$(close_dir)/before.spef $(call place_and_route,neuse_mrg,flow/close.tcl,$(close_dir)/close.log)
+	LEVEL=neuse_mrg DEF=build/neuse_mrg/final/final.def SPEF=$(close_dir)/after.spef \
+		$(OPENROAD) -no_init -exit flow/extract.tcl > $(close_dir)/extract_after.log 2>&1
+	CLOSE_STEP=check SPEF=$(close_dir)/after.spef $(call place_and_route,neuse_mrg,flow/close.tcl,$(close_dir)/check.log)
+	@touch $@
+
+.PHONY: neuse_mrg-close close-top
+neuse_mrg-close close-top: $(close_dir)/done
+
 # The congestion map is drawn from the global route's DEF and report.
 .PHONY: merge_core-congestion neuse_mrg-congestion congestion-core congestion-top
 merge_core-congestion congestion-core: build/merge_core/groute/done
@@ -145,7 +171,7 @@ stream_inputs = flow/gds.tcl scripts/gds.py flow/$(1)/settings.tcl build/$(1)/fi
 build/merge_core/final/final.gds: build/merge_core/repair/done $(call stream_inputs,merge_core)
 	$(call stream,merge_core,build/merge_core/final/gds.log)
 
-build/neuse_mrg/final/final.gds: build/neuse_mrg/repair/done build/merge_core/final/final.gds $(call stream_inputs,neuse_mrg)
+build/neuse_mrg/final/final.gds: build/neuse_mrg/close/done build/merge_core/final/final.gds $(call stream_inputs,neuse_mrg)
 	$(call stream,neuse_mrg,build/neuse_mrg/final/gds.log)
 
 .PHONY: merge_core-gds neuse_mrg-gds gds-core gds-top
@@ -180,7 +206,7 @@ merge_core-abstract abstract-core: build/merge_core/abstract/done
 # Netlist, constraints and parasitics of each routed level, beside its GDS. The partition's LEF and
 # Liberty come from the abstract step on the routed partition (ABSTRACT_SOURCE=final).
 $(eval $(call hashed,build/merge_core/views,flow/views.tcl $(call layout_inputs,merge_core) constraints/merge_core.shift.sdc build/merge_core/final/final.odb,merge_core views,$(PNR_VERSION),build/merge_core/repair/done))
-$(eval $(call hashed,build/neuse_mrg/views,flow/views.tcl $(call layout_inputs,neuse_mrg) constraints/neuse_mrg.shift.sdc build/neuse_mrg/final/final.odb,neuse_mrg views,$(PNR_VERSION),build/neuse_mrg/repair/done))
+$(eval $(call hashed,build/neuse_mrg/views,flow/views.tcl $(call layout_inputs,neuse_mrg) constraints/neuse_mrg.shift.sdc build/neuse_mrg/final/final.odb,neuse_mrg views,$(PNR_VERSION),build/neuse_mrg/close/done))
 
 build/%/views/done: build/%/views/inputs.sha256
 	for mode in func shift; do \
@@ -214,7 +240,7 @@ neuse_mrg-picture picture-top: build/neuse_mrg/place/done
 
 # Pictures of the final layouts, small enough to commit, go to doc/images/.
 .PHONY: pictures
-pictures: build/merge_core/repair/done build/neuse_mrg/repair/done
+pictures: build/merge_core/repair/done build/neuse_mrg/close/done
 	for level in merge_core neuse_mrg; do \
 		PICTURE_STAGE=final PICTURE_WIDTH=800 $(call draw,$$level,flow/picture.tcl,build/$$level/final/picture.log) || exit 1; \
 		cp build/$$level/final/layout.png doc/images/$${level}_final.png; \

@@ -1,0 +1,64 @@
+Closing the top's setup on the open router's extraction (run top-close-06)
+========================================================================
+
+The whole sign-off run of top-route-06 failed setup at SS by 2.5 ps on three endpoints
+(``u_fill.g_entry[0].value[79]`` to ``u_core2/fill_data[65]``, the fill path to a lower partition over an
+upper one), where the repair stage had read the same paths at +5.7 ps and stopped at its 5 ps margin.
+
+Diagnosis
+---------
+
+The layout of top-route-06 was timed three ways in one session of the router, with the same libraries,
+constraints and propagated clocks, only the parasitics changing (SS, the path into ``u_core2/fill_data[65]``):
+
+=====================================================  ===========  ==========================
+Parasitics                                             Slack (ps)   Note
+=====================================================  ===========  ==========================
+Router's own extraction (as the repair stage)          +12.67       50 ohm resistors
+Router's own extraction, via resistances set           +12.67       no change
+Router's own extraction, ``-max_res 2000``             +3.82
+Router's own extraction of the DEF read back           +12.67       no change
+Sign-off run's ``parasitics/SS.spef``                  -2.59        sign-off read -2.48
+Open router's extraction from the DEF (flow/extract)   -2.59
+=====================================================  ===========  ==========================
+
+Net by net the two extractions agree on total capacitance and resistance within about 2%. They differ
+in shape. The longest net on the path (``net4019``, about 120 um of M6/M7 from ``rebuffer4019`` to
+``rebuffer4025``) is 37 resistors of under 50 ohm with its couplings spread along them in the router's
+extraction. In the open router's extraction it is one 1,463 ohm resistor with 14 fF of coupling to a
+neighbour at its far end. That wire alone reads 9.5 ps later, and the next buffer 11 ps slower from the
+slower edge. The clock paths lose in the same way (launch 12.6 ps later, capture 6.5 ps later).
+The sign-off command extracts in the open router, so its reading is the one to meet.
+
+Fix
+---
+
+``flow/extract.tcl`` extracts a level in the open router from its DEF, with the platform's cut resistances.
+``flow/close.tcl`` is a new stage after the top's repair stage. It times the repaired layout on that
+extraction, repairs setup up to the level's 5 ps route margin, and legalizes the new and changed cells
+with the others locked. It then routes again every net whose pins changed or moved and writes the final
+database. The final layout is then extracted again and timed, and the stage stops on a miss that
+``signoff/pending`` does not list. Flat timing (``make flat-timing``) now reads the open router's
+extraction of both levels too.
+
+A first run also repaired hold wherever the design was inside the 10 ps hold margin. It read the
+worst hold slack from ``report_wns``, which gives 0 when hold is met. That run inserted 2,325 hold buffers
+and resized 345 cells for two endpoints at 9.92 ps. It was not kept. The stage now repairs hold only where
+hold misses.
+
+Result (``make close-top``, flow commit of this record)
+--------------------------------------------------------
+
+=========================================  ===================  ===================
+Open router's extraction                   Repaired (before)    Final (after)
+=========================================  ===================  ===================
+Setup at SS, worst                         -2.59 ps             +1.73 ps
+Setup at SS, total negative                -4.90 ps             0
+Hold at FF, worst                          +9.92 ps             +9.96 ps
+Endpoints with setup under 5 ps            14                   2 (1.7, 4.8 ps)
+=========================================  ===================  ===================
+
+The repair inserted 200 buffers and resized 19 cells for the 14 endpoints. 478 cells were new or
+changed, and 672 nets were routed again, 278 of which lost wires. The router reports 0 violations and
+0 wiring faults. Registers on the north ports stay within -25.0 ps of the mean latency at SS (limit
+42.5). A second run of the stage from the same input wrote the same DEF, byte for byte.
