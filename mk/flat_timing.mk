@@ -1,6 +1,6 @@
 # FLAT TIMING
 # The routed top with every partition instance bound to the routed partition's netlist and parasitics.
-# Each level is extracted once, then each mode and corner is timed in a session of its own, since
+# Each level is extracted once, by the open router as sign-off does, then each mode and corner is timed in a session of its own, since
 # several corners in one session mix their delays.
 .PHONY: flat-timing test-flat-timing
 
@@ -12,8 +12,12 @@ flat_inputs = $(foreach level,$(flat_levels),$(FLAT_DIR)/$(level).spef $(FLAT_DI
 
 # $(call flat_extract,LEVEL)
 define flat_extract
-$(FLAT_DIR)/$(1).spef $(FLAT_DIR)/$(1).v $(FLAT_DIR)/$(1).pins &: build/$(1)/final/final.odb scripts/flat_timing.tcl flow/common.tcl flow/$(1)/settings.tcl
+$(FLAT_DIR)/$(1).spef $(FLAT_DIR)/$(1).v $(FLAT_DIR)/$(1).pins &: build/$(1)/final/final.odb build/$(1)/final/final.def \
+		scripts/flat_timing.tcl flow/extract.tcl flow/common.tcl flow/$(1)/settings.tcl
 	@mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/$(1).spef
+	LEVEL=$(1) DEF=build/$(1)/final/final.def SPEF=$(FLAT_DIR)/$(1).spef \
+		$(OPENROAD) -no_init -exit flow/extract.tcl > $(FLAT_DIR)/$(1).extract.log 2>&1
 	FLAT_STEP=extract FLAT_DIR=$(FLAT_DIR) $$(call place_and_route,$(1),scripts/flat_timing.tcl,$(FLAT_DIR)/$(1).log)
 endef
 $(foreach level,$(flat_levels),$(eval $(call flat_extract,$(level))))

@@ -7,13 +7,14 @@ file mkdir $flat
 
 # PARASITICS AND NETLIST OF ONE LEVEL
 # The platform's rules hold a single process corner, so one extraction of each level serves every
-# library corner. Fillers and taps have no timing view and stay out of the netlist.
+# library corner. The open router extracts each level from its final DEF first (flow/extract.tcl), since
+# the router's own extraction reads long wires faster. Fillers and taps have no timing view and stay out
+# of the netlist.
 if {$step eq "extract"} {
     set database build/$level/final/final.odb
     if {![file exists $database]} { error "flat timing: no routed database $database" }
+    if {![file exists $flat/$level.spef]} { error "flat timing: no extraction $flat/$level.spef" }
     read_db $database
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $flat/$level.spef
     write_verilog -remove_cells [concat $fillers $tap_master] $flat/$level.v
 
     # Partition pins as this level sees them, from the partition's own outline at the partition and from
@@ -46,7 +47,7 @@ if {$step eq "extract"} {
     set channel [open $flat/$level.pins w]
     puts $channel [join [lsort $pins] \n]
     close $channel
-    puts "Extracted $level from $database into $flat/$level.spef, $flat/$level.v and $flat/$level.pins"
+    puts "Wrote $flat/$level.v and $flat/$level.pins from $database, beside $flat/$level.spef"
 }
 
 if {$step eq "time"} {
