@@ -128,7 +128,19 @@ if {$step eq "time"} {
     }
     set missing {}
     foreach {-> name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+        # The open router's extraction leaves out the nets of input ports that nothing reads, which the
+        # report then names by the port.
         set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set port [get_ports -quiet $name]
+            if {[llength $port] != 1} { error "flat timing: no pin or port $name from the parasitic annotation report" }
+            set net [get_nets -quiet -of_objects $port]
+            if {![llength $net]} continue
+            with_output_to_variable text { report_net [get_full_name $net] }
+            if {![regexp {Number of loads: (\d+)} $text -> loads]} { error "flat timing: unparsed net report of [get_full_name $net]" }
+            if {$loads} { lappend missing $name }
+            continue
+        }
         if {[llength $pin] != 1} { error "flat timing: no pin $name from the parasitic annotation report" }
         set net [get_nets -quiet -of_objects $pin]
         if {![llength $net]} continue
