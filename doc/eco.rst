@@ -619,8 +619,12 @@ The rest of the change's hand-off follows from the stage's database:
        ``build/merge_core/eco/abstract/``
    * - ``make eco-views-core``
      - netlist, SDC of both modes and SPEF in ``build/merge_core/eco/views/``
+   * - ``make eco-close-top``
+     - the base top's final layout timed on the changed partition's views
+       and repaired where they miss, by the top's closing stage,
+       ``build/neuse_mrg/eco_close/eco.def``
    * - ``make eco-gds-top``
-     - the base top streamed with the changed partition,
+     - that layout streamed with the changed partition,
        ``build/neuse_mrg/eco/eco.gds``
    * - ``make equiv-eco-core``
      - proof of the ECO netlist against the patched sources
@@ -637,8 +641,13 @@ settings runs the base top on the changed partition. The sign-off
 configurations are ``signoff/merge_core_eco.toml`` and
 ``signoff/neuse_mrg_eco.toml``. Their ``[frozen]`` tables start from the
 base's final DEF of each level, and each has the goal
-``eco_cells_added_or_moved`` (at most 400 in the partition, none at the
-top).
+``eco_cells_added_or_moved`` (at most 400 at each level). The changed
+partition's ``fill_ready`` leaves it 3.9 ps later at SS, and on the base
+top the path from it to a fill entry's clock gate then missed by 3.5 ps
+on the open router's extraction, so the top of the change has a repair of
+its own (``runs/eco.rst``). Its ``[frozen]`` table keeps the clock tree,
+pins, pin order and outline; its netlist and placement may change within
+the goal.
 
 Measured on the final base partition:
 

@@ -88,11 +88,38 @@ test-equiv-eco: build/merge_core/views/done build/eco/merge_core/synth/done buil
 
 # TOP OF THE CHANGE
 # The top keeps its base layout and takes the changed partition, whose pins and outline are those of the base.
-# Its stream runs in a folder of its own in which the partition's abstract and GDS lead to the change's.
+# The changed partition's fill_ready leaves it 3.9 ps later at SS, and the base top's path from it to a fill
+# entry's clock gate then missed by 3.5 ps: the top's own change is the closing stage (flow/close.tcl) on the
+# base top's final layout with the changed partition's views, under the partition's rules (at most 400 cells
+# added or moved, clock tree, pins and outline frozen).
+eco_close_dir := build/neuse_mrg/eco_close
+$(eval $(call hashed,$(eco_close_dir),flow/close.tcl flow/extract.tcl $(call layout_inputs,neuse_mrg) flow/reports.tcl \
+	tools/layout_hooks.tcl $(eco_abstract_dir)/*.lib $(eco_abstract_dir)/*.lef build/neuse_mrg/final/final.odb \
+	build/neuse_mrg/final/final.def,neuse_mrg eco close,$(PNR_VERSION); $(OPENROAD) -version,\
+	build/neuse_mrg/close/done $(eco_abstract_dir)/done))
+
+eco_close_settings = PARTITION_VIEWS=$(eco_abstract_dir) CLOSE_IN=build/neuse_mrg/final/final CLOSE_OUT=$(eco_close_dir)/eco \
+	CLOSE_REPORTS=$(eco_close_dir) CLOSE_NAME=neuse_mrg_eco
+
+$(eco_close_dir)/done: $(eco_close_dir)/inputs.sha256
+	PARTITION_VIEWS=$(eco_abstract_dir) LEVEL=neuse_mrg DEF=build/neuse_mrg/final/final.def SPEF=$(eco_close_dir)/before.spef \
+		$(OPENROAD) -no_init -exit flow/extract.tcl > $(eco_close_dir)/extract_before.log 2>&1
+	$(eco_close_settings) CLOSE_STEP=repair SPEF=$(eco_close_dir)/before.spef \
+		$(call place_and_route,neuse_mrg,flow/close.tcl,$(eco_close_dir)/close.log)
+	PARTITION_VIEWS=$(eco_abstract_dir) LEVEL=neuse_mrg DEF=$(eco_close_dir)/eco.def SPEF=$(eco_close_dir)/after.spef \
+		$(OPENROAD) -no_init -exit flow/extract.tcl > $(eco_close_dir)/extract_after.log 2>&1
+	$(eco_close_settings) CLOSE_STEP=check SPEF=$(eco_close_dir)/after.spef \
+		$(call place_and_route,neuse_mrg,flow/close.tcl,$(eco_close_dir)/check.log)
+	@touch $@
+
+.PHONY: eco-close-top
+eco-close-top: $(eco_close_dir)/done
+
+# The top's stream runs in a folder of its own in which the partition's abstract and GDS lead to the change's.
 eco_top_dir := build/neuse_mrg/eco
 eco_top_stream := $(eco_top_dir)/stream
 
-$(eco_top_dir)/eco.gds: build/neuse_mrg/final/final.def $(eco_layout_dir)/eco.gds $(eco_abstract_dir)/done \
+$(eco_top_dir)/eco.gds: $(eco_close_dir)/done $(eco_layout_dir)/eco.gds $(eco_abstract_dir)/done \
 		flow/gds.tcl scripts/gds.py flow/neuse_mrg/settings.tcl
 	rm -rf $(eco_top_stream)
 	mkdir -p $(eco_top_stream)/build/merge_core/final $(eco_top_stream)/build/neuse_mrg/final
@@ -100,7 +127,7 @@ $(eco_top_dir)/eco.gds: build/neuse_mrg/final/final.def $(eco_layout_dir)/eco.gd
 	ln -s $(CURDIR)/build/lef $(eco_top_stream)/build/lef
 	ln -s $(CURDIR)/$(eco_abstract_dir) $(eco_top_stream)/build/merge_core/abstract
 	ln -s $(CURDIR)/$(eco_layout_dir)/eco.gds $(eco_top_stream)/build/merge_core/final/final.gds
-	ln -s $(CURDIR)/build/neuse_mrg/final/final.def $(eco_top_stream)/build/neuse_mrg/final/final.def
+	ln -s $(CURDIR)/$(eco_close_dir)/eco.def $(eco_top_stream)/build/neuse_mrg/final/final.def
 	cd $(eco_top_stream) && $(call stream,neuse_mrg,$(CURDIR)/$(eco_top_dir)/gds.log)
 	mv $(eco_top_stream)/build/neuse_mrg/final/final.gds $@
 	rm -rf $(eco_top_stream)

@@ -698,3 +698,23 @@ The partition's whole sign-off run of the ECO revision on route-06 passes
 
 Setup is +12.9 ps at SS and hold +5.3 ps at FF, power on the workload 137.8 mW, and the goal counts 275
 instances added or moved. ``runs/signoff.csv`` holds the run's figures.
+
+The top of the change (run eco-top-06)
+--------------------------------------
+
+The top keeps the base top's layout (top-close-06, ``runs/top-close.rst``) and reads the changed partition's
+views. The changed partition's ``fill_ready`` leaves it 3.9 ps later at SS. On the open router's extraction
+the base top then missed setup by 3.54 ps at SS on one endpoint, from ``u_core2/fill_ready`` through four
+buffers and five gates to ``u_fill.g_entry[2].u_entry_gate.u_icg/ENA``; hold stays at +9.96 ps at FF. The
+top's closing stage (``make eco-close-top``) repairs that layout on the changed partition's views under the
+partition's rules::
+
+    Repaired layout on the open router's extraction: setup -3.54 ps at SS (total -3.54), hold 9.96 ps at FF
+    [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+    Closing repair: 2 cells new or changed, 0 removed, 7 nets to route again (5 had wires)
+    Router violations: 0, wiring faults: 0
+    Final layout on the open router's extraction: setup 5.44 ps at SS (total 0.00), hold 9.96 ps at FF
+
+``signoff/neuse_mrg_eco.toml`` now takes that layout (``build/neuse_mrg/eco_close/eco.def``). Its
+``[frozen]`` table keeps the clock tree, pins, pin order and outline of the base top. Its netlist and
+placement may change, and its goal bounds the cells added or moved at 400, as in the partition.

@@ -37,3 +37,5 @@ top-route-05,2026-12-24,neuse_mrg,repair,16,,,,,,,,scan outputs timed in the rep
 route-06,2026-12-24,merge_core,final,16,84836,17629,0.0,0.0,0.0,1285,0,route-05 with every clock leaf whose registers read over 60 ps at SS split in two (one leaf of 21 sinks); no register clock pin over 60 ps at SS
 top-route-06,2026-12-24,neuse_mrg,final,16,43845,121803,0.0,0.0,0.0,283,0,scan outputs timed in the repairs; partitions -5.7 to +3.7 ps at SS from the top's mean on extracted wires; flat timing passes both modes at every corner
 eco-06,2026-12-24,merge_core,eco,16,,,0.0,0.0,0.0,,0,internal-key ECO on route-06: 179 gates and 6 flops (two registered user-lane clears); 203 added and 72 moved against 400; proved equal to the patched RTL; shift simulation passes
+top-close-06,2026-12-24,neuse_mrg,close,16,,,1.73,0.0,9.96,,0,top-route-06 timed on the open router's extraction (-2.59 ps; sign-off -2.48) and repaired: 200 buffers and 19 resized for 14 endpoints; figures on the open router's extraction
+eco-top-06,2026-12-24,neuse_mrg,eco close,16,,,5.44,0.0,9.96,,0,top-close-06 with the ECO partition's views (-3.54 ps at a fill entry's clock gate from u_core2/fill_ready); 2 cells resized; figures on the open router's extraction

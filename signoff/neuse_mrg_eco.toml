@@ -2,10 +2,11 @@ include = "signoff/neuse_mrg.limits.toml"
 design = "build/eco/signoff/neuse_mrg.json"
 
 # The base top with the partition of the internal-key change. The top's own logic is not changed, so its
-# synthesis and layout are the base's, and only its stream takes the changed partition.
+# synthesis is the base's. Its layout is the base's with the timing repair that the changed partition's
+# views ask for (mk/eco_layout.mk), and its stream takes the changed partition.
 [files]
 synth = "build/neuse_mrg/synth/neuse_mrg.v"
-def = "build/neuse_mrg/final/final.def"
+def = "build/neuse_mrg/eco_close/eco.def"
 gds = "build/neuse_mrg/eco/eco.gds"
 
 # MACROS
@@ -128,11 +129,12 @@ reason = "the handshake's word is held until acknowledged and loaded only on the
 # FROZEN LAYOUT
 [frozen]
 start = "build/neuse_mrg/final/final.def"
-keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "pins", "pin_order", "outline"]
 
 # CHANGE TARGETS
-# The top's own layout takes no part in the change.
+# The top's own logic takes no part in the change; its timing repair on the changed partition's views keeps
+# to the partition's bound.
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
-max = 0
+max = 400
