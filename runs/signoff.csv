@@ -29,16 +29,16 @@ merge_core_eco,synth_cells,64424
 merge_core_eco,timed_endpoints,69451
 merge_core_eco,wire_length_um,749623
 neuse_mrg,bench_records_per_kcycle,802
-neuse_mrg,cell_area_um2,5890.45
+neuse_mrg,cell_area_um2,5934.48
 neuse_mrg,core_area_um2,176022
 neuse_mrg,die_area_um2,177850
 neuse_mrg,excepted_endpoints,465
 neuse_mrg,exceptions,15
-neuse_mrg,hold_slack_ns,0.009899
+neuse_mrg,hold_slack_ns,0.009949
 neuse_mrg,max_delays_ns,0.851
 neuse_mrg,period_ns,0.851
-neuse_mrg,power_mw,598.803
-neuse_mrg,setup_slack_ns,-0.002478
+neuse_mrg,power_mw,598.831
+neuse_mrg,setup_slack_ns,0.001924
 neuse_mrg,synth_cells,18665
 neuse_mrg,timed_endpoints,32113
-neuse_mrg,wire_length_um,773877
+neuse_mrg,wire_length_um,774505

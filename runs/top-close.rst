@@ -62,3 +62,26 @@ The repair inserted 200 buffers and resized 19 cells for the 14 endpoints. 478 c
 changed, and 672 nets were routed again, 278 of which lost wires. The router reports 0 violations and
 0 wiring faults. Registers on the north ports stay within -25.0 ps of the mean latency at SS (limit
 42.5). A second run of the stage from the same input wrote the same DEF, byte for byte.
+
+Sign-off
+--------
+
+The whole run of the top on the closed layout (``signoff run signoff/neuse_mrg.toml -j 4 --record``, flow
+commit ``9b68dd9``, the setup row removed from ``signoff/pending`` before it started)::
+
+    PASS  slack        36 of 36 items passed, 3472 s
+    OPEN  ir           0 of 2 items passed, 4439 s
+            fail drop/VDD: 4.7323 % (at most 0.8), 33.1 mV at u_core2 (349.12, 75.06) [open: tool: ...]
+            fail drop/VSS: 4.5663 % (at most 0.8), 32 mV at u_core2 (348.963, 75.06) [open: tool: ...]
+    PASS  routing      6 of 6 items passed, 5194 s
+    PASS  mutants      2 of 2 items passed, 5668 s
+    PASS  drc          3 of 3 items passed, 6468 s
+    figures: ... setup_slack_ns=0.001924 hold_slack_ns=0.009949 ...
+    SIGNOFF OPEN neuse_mrg (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS is +1.9 ps where the closing stage read +1.73 ps, and hold at FF is +9.9 ps. The only open
+item is the command's drop, which draws each partition's whole current at one node (``runs/top-ir.rst``);
+it read the same 4.73% and 4.57% as on top-route-06 with version 1.6d. Flat timing on the open router's
+extraction passes both modes at every corner (setup +5.05 ps at SS, hold +4.95 ps at FF), and the top's
+routed netlist is proved equal to its RTL, its nine chains shift, the four-state check and the target
+checks pass on the same layout.
