@@ -718,3 +718,20 @@ partition's rules::
 ``signoff/neuse_mrg_eco.toml`` now takes that layout (``build/neuse_mrg/eco_close/eco.def``). Its
 ``[frozen]`` table keeps the clock tree, pins, pin order and outline of the base top. Its netlist and
 placement may change, and its goal bounds the cells added or moved at 400, as in the partition.
+
+The ECO top's whole run (``signoff run signoff/neuse_mrg_eco.toml -j 2 --record``) ran beside the base top's
+and was stopped unfinished after 136 minutes, for lack of time, with 74 of its 365 DRC windows done. It has
+no verdict and wrote no row to ``runs/signoff.csv``. What had ended::
+
+    PASS  frozen       4 of 4 items passed, 798 s
+    PASS  slack        36 of 36 items passed, 4565 s
+    PASS  lvs          7 of 7 items passed, 4880 s
+    OPEN  ir           0 of 2 items passed, 6049 s
+            fail drop/VDD: 4.727 % (at most 0.8), 33.1 mV at u_core2 (349.12, 75.06) [open: tool: ...]
+            fail drop/VSS: 4.561 % (at most 0.8), 31.9 mV at u_core2 (348.963, 75.06) [open: tool: ...]
+    PASS  routing      6 of 6 items passed, 6745 s
+
+25 checks passed in all (lock, size, structure, design, equiv, rtl, frozen, bench, crossings, coverage,
+placement, grid, gatesim, parasitics, electrical, slack, corners, lvs, macros, clocks, constrained,
+exceptions, sdc, power, routing). Setup is +5.5 ps at SS and hold +9.9 ps at FF in its reports. Mutants,
+DRC and the goal on cells added or moved had not ended.

@@ -13,34 +13,35 @@ ring. The kit is ASAP7, and the core clock is 1.175 GHz (851 ps) at SS,
 
 The partition `merge_core` is signed off: the sign-off command's whole
 run on route-06 ends in SIGNOFF PASS. The top `neuse_mrg` is not: its
-whole run on top-route-06 passes every check but two. Setup misses by
-2.5 ps at SS on three fill paths to a lower partition, which the flow's own
-extraction reads at +5.7 ps, and the command draws each partition's whole
-current at one node, which reads 4.7% of drop where the project's own
-check, with the current spread over the partition's supply pins, reads
-0.70%.
+whole run on top-close-06 ends in SIGNOFF OPEN: 28 checks pass, setup
+at SS (+1.9 ps) and hold at FF (+9.9 ps) among them. The one open item is the static
+drop, where the command draws each partition's whole current at one node
+and reads 4.7%, while the project's own check, with the current spread
+over the partition's supply pins, reads 0.698% (VDD) and 0.642% (VSS).
 Every miss stands in `signoff/pending` with its figure and cause, and the
 Status section below lists what is closed and what is open. The
 internal-key ECO revision is built beside the base (see *ECO revision*).
 
 ## Targets and results
 
-Layout figures come from the flow at commit `7615bb5` (runs route-06 and
-top-route-06 in `runs/runs.csv`); sign-off figures come from whole runs of
-the sign-off command on those layouts (`runs/signoff.csv`, excerpts in
-`runs/clock-slew.rst` and `runs/final-layouts.rst`). They rest on the
+Layout figures come from the flow at commit `7615bb5` for the partition
+(run route-06) and at commit `7d04199` for the top (top-route-06 and its
+closing stage, run top-close-06; `runs/runs.csv`). Sign-off figures come
+from whole runs of the sign-off command on those layouts
+(`runs/signoff.csv`, excerpts in `runs/clock-slew.rst`,
+`runs/final-layouts.rst` and `runs/top-close.rst`). They rest on the
 kit's fakeram and fakeregfile abstracts, whose timing views are typical
 only, so timing and power are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, partition | 851 ps | sign-off: setup +12.9 ps, hold +4.9 ps (FF); the flow's own extraction meets both | sign-off of route-06 |
-| core clock at SS, top | 851 ps | sign-off: setup -2.5 ps at SS on 3 fill paths into `u_core2` (listed), hold +9.9 ps at FF, shift mode met; the flow's own extraction and flat timing meet both | sign-off of top-route-06 |
-| flat timing across both levels | no negative slack | both modes pass at SS, TT and FF (setup +5.7 ps at SS, hold +5.0 ps at FF) | `make flat-timing` on top-route-06 |
+| core clock at SS, top | 851 ps | sign-off: setup +1.9 ps at SS, hold +9.9 ps at FF, shift mode met; the closing stage read +1.73 ps at SS and +9.96 ps at FF on the open router's extraction | sign-off of top-close-06 |
+| flat timing across both levels | no negative slack | both modes pass at SS, TT and FF on the open router's extraction (setup +5.05 ps at SS, hold +4.95 ps at FF) | `make flat-timing` on top-close-06 |
 | ring clock | 10 ns, asynchronous | crossings pass at both levels | sign-off |
 | records per 1,000 cycles | 200 per core, 800 at top | 200.0 per core, 802 at top; the same in the ECO revision with the mode on | bench workload runs |
-| instances | about 60,000 per core, 30,000 top | 64,446 per core at synthesis (WAYS = 16), 84,836 placed and routed; 18,855 top logic at synthesis, 43,845 routed | route-06, top-route-06 |
-| SLVT share | at most 32% | 18.9% partition, 6.8% top, routed | `make check-targets` |
+| instances | about 60,000 per core, 30,000 top | 64,446 per core at synthesis (WAYS = 16), 84,836 placed and routed; 18,855 top logic at synthesis, 44,035 routed | route-06, top-close-06 |
+| SLVT share | at most 32% | 18.9% partition, 7.4% top, routed | `make check-targets` on route-06 and top-close-06 |
 | partition utilization | 62% | outline at 62% of the frozen netlist; 65% placed, 70.0% routed, mostly from the clock tree and hold buffers on scan links (listed) | route-06 |
 | partition outline | about twice as wide as tall | core 214.002 x 117.720 um (1.82 : 1), die 216.162 x 119.880 um | frozen |
 | top outline | | core 468.342 x 375.840 um, die 470.502 x 378.000 um | frozen |
@@ -48,11 +49,11 @@ only, so timing and power are estimates.
 | pin sides and order | AXI on north, bytes alternating; ring, clocks, scan on west | all pins on their edges, 622 north pins in the committed file's order, 64 bytes alternating | `make check-targets` |
 | layers | partitions M1 to M5, top M1 to M7 | sign-off routing check passes at both levels | sign-off |
 | bank-channel global route | no overflow | 1,285 gcells in the band over the 25%-adjusted capacity, none over the real tracks; detailed routing closes with 0 violations (listed) | route-06, band-07 |
-| router violations | none | 0 at both levels | route-06, top-route-06 |
-| port-register skew | within 5% of the period | partition -12.0 to +26.8 ps, top -25.5 to -11.2 ps from each level's mean at SS | flat timing of top-route-06 |
-| partition clock pins | balanced against the top's registers | -5.7 to +3.7 ps at SS and +5.8 to +12.7 ps at FF on extracted wires, by each partition's mean register latency | `make check-targets` |
+| router violations | none | 0 at both levels | route-06, top-close-06 |
+| port-register skew | within 5% of the period | partition -12.2 to +26.5 ps, top -25.0 to -10.5 ps from each level's mean at SS | flat timing of top-close-06 |
+| partition clock pins | balanced against the top's registers | -6.4 to +3.0 ps at SS and +5.3 to +12.3 ps at FF on the views' extracted wires, by each partition's mean register latency; -7.4 to +3.5 ps at SS in flat timing | `make check-targets`, `make flat-timing` on top-close-06 |
 | clock slew at TT | at most 60 ps | partition 49.2 ps; the top passes | sign-off |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.75% (VDD) and 0.65% (VSS); top 0.70% (VDD) and 0.64% (VSS) with each partition's current over its supply pins (`make top-ir`); the command's one-node model reads 4.73% (listed, tool) | sign-off, `make top-ir` |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.75% (VDD) and 0.65% (VSS); top 0.698% (VDD) and 0.642% (VSS) with each partition's current over its supply pins; the command's one-node model reads 4.73% (listed, tool) | sign-off, `make top-ir` on top-close-06 |
 | scan | eight clk chains and one ring_clk chain per partition, nine at top | all chains whole; every chain shifts a pattern through at both levels; the top's chains pass cores 0 to 3 and then the top's own flops | `make scan-sim-core`, `make scan-sim-top` |
 | coverage | 90% of lines and branches | both levels pass the bar | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20; the top passes both bars | sign-off, `runs/mutants.rst` |
@@ -74,8 +75,11 @@ section of `doc/interface.rst` specifies it, and its design review is the
 ECO section of `doc/design_review.rst`. The RTL and testbench changes are
 the patches in `eco/`, which make applies to copies under `build/eco`; the
 frozen RTL and scripts still rebuild the base. `make eco-core` adds the
-change to the routed base partition as a scripted stage, and the top keeps
-its base database and reads the ECO partition's views.
+change to the routed base partition as a scripted stage. The top takes the
+base top's final layout with the ECO partition's views and GDS; its own
+closing stage resized 2 cells there, since the ECO partition's
+`fill_ready` is 3.9 ps later and a path from it missed by 3.5 ps
+(`make eco-close-top`, `runs/eco.rst`).
 
 On route-06 the stage adds 179 gates and 6 flops, against the 120 and 4
 that the plan expects (listed), and 203 cells added and 72 moved, against
@@ -87,8 +91,10 @@ patched RTL, the shift simulation passes on all nine chains, the new flops
 sit on existing leaves and chains, and the clock tree, macros, pins and
 outline are unchanged. The ECO partition's whole sign-off run passes
 (SIGNOFF PASS, setup +12.9 ps, hold +5.3 ps, 275 instances added or
-moved). The ECO top's run, which reads the base top with the ECO
-partition's views and stream, was not made in this session. The workload
+moved). The ECO top's whole run was stopped unfinished, for lack of time,
+after 25 of its checks had passed (setup +5.5 ps at SS, hold +9.9 ps at
+FF, the frozen base, routing and equivalence among them) and its drop
+had read as open as at the base top; mutants and DRC had not ended. The workload
 measures 200 records per 1,000 cycles per core and 802 at the top with
 the mode on.
 
@@ -112,9 +118,14 @@ Closed:
   miss at TT came from a detoured leaf and a wide leaf routed on M2 and M3;
   the repair stage now routes detoured clock nets again and splits slow
   leaves (`runs/clock-slew.rst`).
-- Flat timing in both modes at every corner, with each partition's clock
-  pin balanced by its mean register latency (`runs/clock-balance.rst`)
-  and the scan outputs timed in the repairs.
+- The top's setup at SS. The router's own extraction read the fill paths
+  over the upper partitions 15 ps faster than the open router's, which
+  the sign-off command uses; a closing stage now repairs and checks the
+  top on the open router's extraction (`runs/top-close.rst`).
+- Flat timing in both modes at every corner, on the open router's
+  extraction, with each partition's clock pin balanced by its mean
+  register latency (`runs/clock-balance.rst`) and the scan outputs timed
+  in the repairs.
 - The project's own checks, each seen to fail on its own bad input: the
   floorplan check, the target check, the scan shift simulation, the
   four-state reset check, flat timing, the routed equivalence proof, the
@@ -122,11 +133,6 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's setup at SS: -2.5 ps on three paths from the fill distributor
-  to `u_core2/fill_data` over an upper partition. The flow's extraction
-  reads the same paths 8 ps better than sign-off's, and its repair kept a
-  5 ps margin. A repair on the routed top with sign-off's parasitics, then
-  a new sign-off run, is the next step.
 - The command's static drop at the top (4.73% on VDD, 4.57% on VSS) comes
   from its drawing each partition's current at one node, also in version
   1.6d; `make top-ir` stands in and passes (`runs/top-ir.rst`).
@@ -138,30 +144,31 @@ Open (each with its figure in `signoff/pending`):
 - The partition's routed utilization is 70.0% against 62%, from the
   clock tree and the hold buffers, most of them on scan links
   (`runs/hold-buffers.rst`).
-- The ECO adds 179 gates and 6 flops against the 120 and 4 expected. The
-  ECO top's sign-off run was not made; its partition's `fill_ready` is
-  3.9 ps slower than the base's, which the top's margin on that path has
-  not been shown to cover.
+- The ECO adds 179 gates and 6 flops against the 120 and 4 expected.
+- The ECO top has no verdict: its whole run (`signoff/neuse_mrg_eco.toml`)
+  was stopped at landing with 25 checks passed, the drop open (tool) and
+  mutants, DRC and goals not ended (`runs/eco.rst`).
 - Mutants that survive without the command's proof: two at the partition
   and five at the top (`runs/mutants.rst`).
 
 ## Release 1.0
 
 Release 1.0 is the last commit titled "Release 1.0". It hands over both
-revisions from route-06 and top-route-06 and the ECO stage on route-06,
-and replaces the first commit of that title (`31f0e8a`), which released
-route-04 with no level signed off.
+revisions from route-06 and top-close-06 (top-route-06 with the top's
+closing stage) and the ECO stages on them, and replaces the earlier
+commits of that title (`31f0e8a`, `3d0cb32`), which released layouts on
+which the top still missed setup.
 
 | level | base revision | ECO revision |
 |---|---|---|
 | `merge_core` | SIGNOFF PASS (28 checks); `--release`: SIGNOFF PASS (29 checks, record included) | SIGNOFF PASS (29 checks, frozen base included); `--release` not run |
-| `neuse_mrg` | SIGNOFF FAIL: setup -2.5 ps at SS on 3 paths (listed after the run), drop open (tool); the other 27 checks pass | not run |
+| `neuse_mrg` | SIGNOFF OPEN (28 checks pass; drop open, tool); `--release` not run | no verdict: whole run stopped unfinished; 25 checks passed (setup +5.5 ps, hold +9.9 ps, frozen, routing, equiv), drop open (tool), mutants, DRC and goals not ended |
 
-The ECO top and the `--release` runs of the top and of the ECO revision
-were not made in this session, for lack of time; the top cannot pass the
-release bars while its two misses are open. The layouts and sign-off runs
-come from a build of this checkout's files stage by stage; one `make
-signoff` from a clean checkout was not run end to end.
+The `--release` runs of the top and of the ECO revision were not made,
+for lack of time; the top cannot pass the release bars, which allow
+nothing open, while the command's drop model stays open. The layouts
+and sign-off runs come from a build of this checkout's files stage by
+stage; one `make signoff` from a clean checkout was not run end to end.
 
 ## Building and testing
 
@@ -177,7 +184,7 @@ Verilator, z3 (the ECO patch's proofs) and the four tools named in
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make bench` | every bench run in both simulators |
 | `make synth-core`, `make synth-top` | synthesis |
-| `make <level>-<stage>` | one layout stage and those before it (floorplan, pins, grid, scan_swap, global, scan_stitch, place, cts, groute, droute, repair) |
+| `make <level>-<stage>` | one layout stage and those before it (floorplan, pins, grid, scan_swap, global, scan_stitch, place, cts, groute, droute, repair; `close` at the top) |
 | `make check-floorplan`, `make check-targets` | floorplan and target checks |
 | `make scan-sim-core`, `make scan-sim-top`, `make xcheck-core`, `make xcheck-top` | scan shift simulation and four-state reset check |
 | `make flat-timing` | flat timing across the hierarchy |
@@ -188,6 +195,7 @@ Verilator, z3 (the ECO patch's proofs) and the four tools named in
 | `make bench-ways8`, `make test-bench-ways8` | both benches at `WAYS` = 8, and the check's failing case |
 | `make synth-eco`, `make bench-eco` | the ECO's patched sources: synthesis and benches |
 | `make eco-core`, `make equiv-eco-core`, `make test-equiv-eco` | the ECO on the routed partition, its proof against the patched sources, and the proof's failing case |
+| `make eco-close-top`, `make eco-gds-top` | the top's repair on the ECO partition's views, and its GDS with the ECO partition |
 
 CI runs `.ci/run`, which calls `make ci`. Build results go under `build/`.
 
