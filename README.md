@@ -153,7 +153,7 @@ Open (each with its figure in `signoff/pending`):
 
 ## Release 1.0
 
-Release 1.0 is the last commit titled "Release 1.0". It hands over both
+Release 1.0 is the last commit titled "Release 1.0" (2026-12-24). It hands over both
 revisions from route-06 and top-close-06 (top-route-06 with the top's
 closing stage) and the ECO stages on them, and replaces the earlier
 commits of that title (`31f0e8a`, `3d0cb32`), which released layouts on
