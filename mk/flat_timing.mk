@@ -38,8 +38,18 @@ flat-timing: $(flat_inputs)
 	$(TCLSH) scripts/flat_summary.tcl $(FLAT_DIR) "$(flat_modes)" "$(flat_corners)" $(FLAT_DIR)/summary.txt
 
 # The check must fail on the functional constraints with clk at half its period, and name the figure.
+# It must also stop when the top's extraction lacks the wires of an input port that has loads.
 test-flat-timing: $(flat_inputs)
 	$(call flat_session,half_period,SS,tests/cases/flat_half_period.sdc)
 	$(TCLSH) scripts/flat_summary.tcl $(FLAT_DIR) half_period SS $(FLAT_DIR)/half_period_summary.txt \
 		> $(FLAT_DIR)/half_period_summary.log 2>&1; test $$? -eq 1
 	grep -q "FAIL  flat_timing_half_period_SS_setup  negative slack" $(FLAT_DIR)/half_period_summary.log
+	rm -rf $(FLAT_DIR)/port_case && mkdir -p $(FLAT_DIR)/port_case/func_SS
+	for file in merge_core.spef merge_core.v merge_core.pins neuse_mrg.v neuse_mrg.pins; do \
+		ln -s ../$$file $(FLAT_DIR)/port_case/$$file || exit 1; \
+	done
+	awk -v net='m_axi_rdata[5]' -f tests/cases/flat_port_net.awk $(FLAT_DIR)/neuse_mrg.spef > $(FLAT_DIR)/port_case/neuse_mrg.spef
+	FLAT_STEP=time FLAT_DIR=$(FLAT_DIR)/port_case MODE=func CORNER=SS SDC=constraints/neuse_mrg.func.sdc \
+		$(call place_and_route,neuse_mrg,scripts/flat_timing.tcl,$(FLAT_DIR)/port_case/func_SS/timing.log); test $$? -ne 0
+	test ! -e $(FLAT_DIR)/port_case/func_SS/figures.txt
+	grep -q "drivers without parasitics: 0 in part, 1 with loads, such as {\?m_axi_rdata\[5\]" $(FLAT_DIR)/port_case/func_SS/timing.log
