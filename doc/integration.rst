@@ -51,7 +51,11 @@ Hand-off views
 
 Each Liberty view is written in a session with only its own corner
 loaded, from constraints without port drivers, so that no view carries
-another corner's delays or a driver cell in its arcs. The kit has one set
+another corner's delays or a driver cell in its arcs. On route-06 the
+slowest output arc (``job_done`` from ``clk``, rising, at the smallest
+load of its table) reads 581 ps in the SS view,
+430 ps at TT and 342 ps at FF, and the fastest (``ring_out_data[3]``) 173,
+126 and 100 ps, so the fast view keeps its own delays. The kit has one set
 of extraction rules, so the three SPEF files of a level hold the same
 extraction.
 
