@@ -288,8 +288,9 @@ exists yet, the column says which test is needed.
        rewritten to match) if no per-lane net exists. The netlist edit's
        cells and flops and the instances that ECO placement adds or moves
        are recorded before sign-off. The synthesis figures are background.
-     - The layout change's run record and its equivalence check; not yet
-       run
+     - The layout change's run record (``runs/eco.rst``, route-06: 179
+       gates and 6 flops, 275 instances added or moved) and its proof
+       against the patched RTL (``EQUIV PASS merge_core: 3074 points``)
    * - E2
      - The bit is written to 1 while the core is idle. A synchronizer
        behind a clock gate that opens only during ties keeps 0, and the
@@ -302,8 +303,9 @@ exists yet, the column says which test is needed.
        roots.
      - ``neuse_mrg_tb +test=internal_keys``, whose writes to the four
        cores in turn leave the first cores idle for hundreds of ``clk``
-       cycles before ``START``. A gate would show only on the ECO netlist,
-       where it is not yet run.
+       cycles before ``START``. On the ECO layout the stage traced each new
+       flop's clock pin to its port and found no clock gate
+       (``runs/eco.rst``).
    * - E3
      - Phase 5 is the first use of code 5. A decode written as
        ``phase != 4`` fires in phase 5, and a read or latch there would
@@ -361,7 +363,8 @@ exists yet, the column says which test is needed.
        bound every ``clk`` and ``ring_clk`` crossing in both directions
        with ``set_max_delay -ignore_clock_latency 851``, and this path is
        one of them. The plan says so.
-     - The ECO's timing sign-off; not yet run
+     - The ECO partition's sign-off on route-06 (``signoff/merge_core_eco.toml``,
+       SIGNOFF PASS, setup +12.9 ps at SS)
    * - E8
      - The synchronizer flops have no reset, against the base rule that
        every crossing is reset from both sides, and after ``rst_n`` alone
@@ -393,7 +396,8 @@ exists yet, the column says which test is needed.
      - The register joins chain 8 and the ``clk`` flops one of chains 0
        to 7. The layout change's script must report each flop's chain and
        position, and the chains are traced again from the ECO layout.
-     - The scan shift simulation on the ECO netlist; not yet run
+     - The scan shift simulation of the ECO layout on route-06, which
+       passes on all nine chains (``runs/eco.rst``)
    * - E11
      - A copy that leaves the last user byte out of the first compare
        passes the bench's internal-key runs, and the jobs of the seeded
