@@ -340,7 +340,7 @@ signoff: handoff
 	$(MAKE) -k check-floorplan check-targets check-pin-order scan-sim-core scan-sim-top xcheck-core xcheck-top \
 		equiv-final-core equiv-final-top flat-timing top-ir \
 		|| status=1; \
-	$(MAKE) eco-designs bench-eco equiv-eco-core || status=1; \
+	$(MAKE) eco-designs bench-eco test-bench-eco-unknown equiv-eco-core || status=1; \
 	for level in merge_core neuse_mrg; do \
 		$(SIGNOFF) run signoff/$${level}_eco.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$${level}_eco || status=1; \
 	done; \

@@ -9,4 +9,4 @@
 +test=ring_reset +seed=9 +eco
 +test=both_resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +eco
 +test=internal_control,compare_mode +seed=11 +verilator+rand+reset+2 +verilator+seed+11 +eco
-+test=internal_order +seed=12 +eco
++test=first_job_known,internal_order +seed=12 +eco

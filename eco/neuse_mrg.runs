@@ -9,4 +9,4 @@
 +test=ties_long,fill_bursts +seed=10 +eco
 +test=late_beats +seed=12 +eco
 +test=unwritten_runs +seed=13 +verilator+rand+reset+2 +verilator+seed+13 +eco
-+test=internal_keys +seed=14 +eco
++test=internal_keys,internal_pending_reset +seed=14 +eco
