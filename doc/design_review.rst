@@ -339,9 +339,10 @@ exists yet, the column says which test is needed.
      - The interface section excepts a ``ring_rst_n`` between the write
        and the job's start, and the resets tables have a pending-start
        row.
-     - Needed at the top: a write of 1, a pending start, then
-       ``ring_rst_n`` before the running job ends, and the pending job
-       raw; not in the testbench, not yet run
+     - ``neuse_mrg_tb +test=internal_pending_reset``: a write of 1, a
+       pending start, ``ring_rst_n`` alone while the running job runs
+       internal, then the bit reads 0 and the pending job runs raw. It
+       fails on the base RTL and on a bench copy without the reset.
    * - E6
      - A write while a start is pending acts "if it reaches the core before
        that job starts", which cannot be seen at the top's ports.
@@ -374,9 +375,12 @@ exists yet, the column says which test is needed.
        register within 3 ``clk`` cycles) and requires ``ring_rst_n``
        before the first job.
      - ``merge_core_tb +test=internal_control`` starts from a random
-       state and expects the bit at 0 after both resets. Needed: a
-       four-state run with no unknown decision in the first job; not yet
-       run
+       state and expects the bit at 0 after both resets.
+       ``merge_core_tb +test=first_job_known`` runs the first job after
+       both resets from unknown registers in the internal mode with
+       trailer ties and finds no unknown bit on any output. Left without
+       ``ring_rst_n`` and without a write, the job hangs, which the
+       job's time limit catches.
    * - E9
      - For two 16-byte keys (``limit = 8``) the end-of-user rule and the
        trailer-only rule both match and give 15 or 14 cycles. At
@@ -408,7 +412,9 @@ exists yet, the column says which test is needed.
        job checked only for every record once and each run in order.
      - ``merge_core_tb +test=internal_order`` and
        ``+test=internal_control``, ``neuse_mrg_tb +test=internal_keys``.
-       The cases of E5 and E8 are still missing.
+       The cases of E5 and E8 are ``neuse_mrg_tb
+       +test=internal_pending_reset`` and ``merge_core_tb
+       +test=first_job_known``.
    * - E12
      - "A job that holds such a pair" reads as if a pair among another
        core's runs counted.

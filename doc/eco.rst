@@ -761,10 +761,21 @@ The change's testbench (``eco/tb.patch``, runs in ``eco/merge_core.runs``
 and ``eco/neuse_mrg.runs``) holds the compare cases in
 ``merge_core_tb +test=internal_order``, and the register, crossing and
 reset cases in ``merge_core_tb +test=internal_control`` and
-``neuse_mrg_tb +test=internal_keys``. Two cases are not in it yet: the
-``ring_rst_n`` with a start pending, and the four-state run after
-power-up. The idle write matters on the ECO netlist, which has not been
-simulated yet.
+``neuse_mrg_tb +test=internal_keys``. ``neuse_mrg_tb
++test=internal_pending_reset`` pulses ``ring_rst_n`` alone while a job
+runs in the internal order with a start pending. The running job must
+finish in that order, the bit must read 0, and the pending job must run
+raw. A second round writes the bit again before the pending job starts;
+that job may take either order but keeps it throughout, and the job after
+it must run internal. ``merge_core_tb +test=first_job_known`` starts from
+unknown registers, applies both resets and runs an internal-mode job of
+trailer ties, checking every output port for unknown bits in each ``clk``
+cycle. ``make test-bench-eco-unknown`` shows that check failing on a copy
+whose ``out_data`` register has lost its reset. A control register
+without its reset does not serve as the bad input, because the simulator
+takes the else branch of an unknown reset and loads a known value. The
+idle write is simulated on the ECO netlist by the sign-off command's
+gate-level runs of the partition's change.
 
 We ran ``internal_order`` (seed 12) and ``internal_control`` (seed 11,
 from a random start state) once in the simulator on the patched sources,
