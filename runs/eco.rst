@@ -735,3 +735,41 @@ no verdict and wrote no row to ``runs/signoff.csv``. What had ended::
 placement, grid, gatesim, parasitics, electrical, slack, corners, lvs, macros, clocks, constrained,
 exceptions, sdc, power, routing). Setup is +5.5 ps at SS and hold +9.9 ps at FF in its reports. Mutants,
 DRC and the goal on cells added or moved had not ended.
+
+ECO top's whole run and the release run of the ECO partition
+-------------------------------------------------------------
+
+The ECO top's whole run was made again on the same layout, alone at first and then beside the base
+top's release run (``signoff run signoff/neuse_mrg_eco.toml -j 4 --record``, 2 h 12 min). It ends
+open on the drop alone, which reads as at the base top::
+
+    PASS  frozen       4 of 4 items passed, 267 s
+    PASS  slack        36 of 36 items passed, 4640 s
+    OPEN  ir           0 of 2 items passed, 6091 s
+            fail drop/VDD: 4.727 % (at most 0.8), 33.1 mV at u_core2 (349.12, 75.06) [open: tool: ...]
+            fail drop/VSS: 4.561 % (at most 0.8), 31.9 mV at u_core2 (348.963, 75.06) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 6996 s
+    PASS  drc          3 of 3 items passed, 7918 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN neuse_mrg_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Setup is +5.5 ps at SS (``u_fill.g_entry[0].value[258]`` to ``u_core1/fill_data[244]``) and hold +9.9 ps
+at FF. The frozen clock tree, pins, pin order and outline show no change, and the goal counts 0 cells
+added or moved, since the top's closing stage only resized 2. Mutants catch 27 of 30 and 18 of 20 in
+control, with the base top's survivors (7, 12, 26 and 99, and the descriptor store's load word, drawn
+as 103 here). ``levels`` reads the ECO partition's PASS. The run's figures are in ``runs/signoff.csv``
+under ``neuse_mrg_eco``. It ran the change's benches as they stood before
+``+test=internal_pending_reset`` and ``+test=first_job_known`` were added.
+
+The ECO partition's release run (``signoff run signoff/merge_core_eco.toml -j 4 --release``, 63 min,
+beside the ECO top's run) passes every bar, with the same benches as that run::
+
+    PASS  slack        36 of 36 items passed, 877 s
+    PASS  ir           2 of 2 items passed, 2739 s
+    PASS  gatesim      24 of 24 items passed, 3504 s
+    PASS  drc          3 of 3 items passed, 3538 s
+    PASS  mutants      2 of 2 items passed, 3754 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS merge_core_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -42,3 +42,18 @@ neuse_mrg,setup_slack_ns,0.001924
 neuse_mrg,synth_cells,18665
 neuse_mrg,timed_endpoints,32113
 neuse_mrg,wire_length_um,774505
+neuse_mrg_eco,bench_records_per_kcycle,802
+neuse_mrg_eco,cell_area_um2,5934.57
+neuse_mrg_eco,core_area_um2,176022
+neuse_mrg_eco,die_area_um2,177850
+neuse_mrg_eco,eco_cells_added_or_moved,0
+neuse_mrg_eco,excepted_endpoints,465
+neuse_mrg_eco,exceptions,15
+neuse_mrg_eco,hold_slack_ns,0.009949
+neuse_mrg_eco,max_delays_ns,0.851
+neuse_mrg_eco,period_ns,0.851
+neuse_mrg_eco,power_mw,598.085
+neuse_mrg_eco,setup_slack_ns,0.005538
+neuse_mrg_eco,synth_cells,18665
+neuse_mrg_eco,timed_endpoints,32113
+neuse_mrg_eco,wire_length_um,774504
