@@ -344,4 +344,5 @@ signoff: handoff
 	for level in merge_core neuse_mrg; do \
 		$(SIGNOFF) run signoff/$${level}_eco.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$${level}_eco || status=1; \
 	done; \
+	$(MAKE) top-ir-eco || status=1; \
 	exit $$status

@@ -70,3 +70,15 @@ The command was run again on top-route-04 once it had reached version 1.6d
 (``signoff run signoff/neuse_mrg.toml --only ir``). It gave the same figures, 4.733% on VDD and 4.567%
 on VSS, and its ``ir/VDD.voltage.csv`` still holds one M1 node for each partition (``u_core2`` at
 349.12, 75.06 um, 0.667 V). The two rows stay listed as a fault of the command.
+
+ECO top
+-------
+
+The ECO top keeps the base top's grid. ``make top-ir-eco`` runs the same check on its closed layout
+(``eco_close``), with the cell powers of its own sign-off run and the ECO partition's 137.8 mW::
+
+    Drop on VDD: 0.697 % (4.88 mV) at u_core0/VDD, limit 0.8 %, 4 partitions at 137.8 mW each
+    Drop on VSS: 0.641 % (4.49 mV) at u_core3/VSS, limit 0.8 %, 4 partitions at 137.8 mW each
+
+The base top reads the same after the rule was rewritten to serve both (0.698 % and 0.642 %), and
+``make test-top-ir`` still fails its tenfold case.

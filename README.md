@@ -190,7 +190,7 @@ Verilator, z3 (the ECO patch's proofs) and the four tools named in
 | `make flat-timing` | flat timing across the hierarchy |
 | `make equiv-final-core`, `make equiv-final-top` | routed netlists against the RTL |
 | `make pictures` | layout pictures in `doc/images/` |
-| `make top-ir`, `make test-top-ir` | the top's static drop with each partition's current spread over its supply pins, and its failing case |
+| `make top-ir`, `make top-ir-eco`, `make test-top-ir` | the static drop of the top and of the ECO top with each partition's current spread over its supply pins, and its failing case |
 | `make check-pin-order`, `make pin-order` | compare or write the committed pin order of the top's north edge |
 | `make bench-ways8`, `make test-bench-ways8` | both benches at `WAYS` = 8, and the check's failing case |
 | `make synth-eco`, `make bench-eco` | the ECO's patched sources: synthesis and benches |
