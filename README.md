@@ -91,10 +91,10 @@ patched RTL, the shift simulation passes on all nine chains, the new flops
 sit on existing leaves and chains, and the clock tree, macros, pins and
 outline are unchanged. The ECO partition's whole sign-off run passes
 (SIGNOFF PASS, setup +12.9 ps, hold +5.3 ps, 275 instances added or
-moved). The ECO top's whole run was stopped unfinished, for lack of time,
-after 25 of its checks had passed (setup +5.5 ps at SS, hold +9.9 ps at
-FF, the frozen base, routing and equivalence among them) and its drop
-had read as open as at the base top; mutants and DRC had not ended. The workload
+moved), also with `--release`. The ECO top's whole run ends in SIGNOFF
+OPEN with 29 checks passed (setup +5.5 ps at SS, hold +9.9 ps at FF, the
+frozen base, DRC, mutants and levels among them) and only the drop open,
+as at the base top; `make top-ir-eco` reads 0.697% and 0.641% there. The workload
 measures 200 records per 1,000 cycles per core and 802 at the top with
 the mode on.
 
@@ -145,9 +145,8 @@ Open (each with its figure in `signoff/pending`):
   clock tree and the hold buffers, most of them on scan links
   (`runs/hold-buffers.rst`).
 - The ECO adds 179 gates and 6 flops against the 120 and 4 expected.
-- The ECO top has no verdict: its whole run (`signoff/neuse_mrg_eco.toml`)
-  was stopped at landing with 25 checks passed, the drop open (tool) and
-  mutants, DRC and goals not ended (`runs/eco.rst`).
+- The ECO top's static drop in the command (4.73% and 4.56%), for the
+  same reason as at the base top; `make top-ir-eco` stands in and passes.
 - Mutants that survive without the command's proof: two at the partition
   and five at the top (`runs/mutants.rst`).
 
