@@ -773,3 +773,12 @@ beside the ECO top's run) passes every bar, with the same benches as that run::
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS merge_core_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With the two tests of review rows E5 and E8 in the change's benches, the ECO partition's benches were
+run again in the sign-off command (``signoff run signoff/merge_core_eco.toml --only bench,gatesim -j 3``)::
+
+    PASS  bench        16 of 16 items passed, 289 s
+    PASS  gatesim      24 of 24 items passed, 1573 s
+    SIGNOFF PARTIAL merge_core_eco (not signed off): 2 passed; ...
+
+The ECO top's release run below runs the new benches in full.
