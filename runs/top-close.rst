@@ -85,3 +85,22 @@ it read the same 4.73% and 4.57% as on top-route-06 with version 1.6d. Flat timi
 extraction passes both modes at every corner (setup +5.05 ps at SS, hold +4.95 ps at FF), and the top's
 routed netlist is proved equal to its RTL, its nine chains shift, the four-state check and the target
 checks pass on the same layout.
+
+Release run
+-----------
+
+The release run on the same layout (``signoff run signoff/neuse_mrg.toml -j 4 --release``, 1 h 52 min,
+beside the ECO top's runs) passes every check but the drop, which the release bars no longer allow as
+open. It read the same figures again::
+
+    PASS  slack        36 of 36 items passed, 3935 s
+    FAIL  ir           0 of 2 items passed, 4918 s
+            fail drop/VDD: 4.7323 % (at most 0.8), 33.1 mV at u_core2 (349.12, 75.06) [open: tool: ...]
+            fail drop/VSS: 4.5663 % (at most 0.8), 32 mV at u_core2 (348.963, 75.06) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 6005 s
+    PASS  drc          3 of 3 items passed, 6732 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL neuse_mrg (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compares the run's figures with the rows of the whole run in ``runs/signoff.csv`` and
+passes.
