@@ -32,7 +32,36 @@ only in their ``*DATE`` line. Among them:
 The GDS files were compared by reading their records in order and leaving out the date fields of the
 ``BGNLIB`` and ``BGNSTR`` records; 186 and 206 such records were dated in each copy.
 
-Not run from the clean checkout: the sign-off command and the project's own checks. The sign-off runs
-read the layouts above, which the clean build reproduced exactly, so their figures hold for it. The
-commits after ``0c6c68d`` change tests, documents and the change's testbench patch, none of which the
-layout stages read.
+The clone was then brought to ``e59708e``. ``make handoff`` there re-ran no stage (11 s), since the
+commits in between change tests, documents, the change's testbench patch and check rules, none of which
+the layout stages read. The project's own checks of ``make signoff`` then ran in the clone, one after
+another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time (s)
+   * - ``check-floorplan``, ``check-targets``, ``check-pin-order``
+     - pass
+     - 32, 80, 0
+   * - ``scan-sim-core``, ``scan-sim-top``
+     - pass
+     - 21, 70
+   * - ``xcheck-core``, ``xcheck-top``
+     - pass
+     - 0, 1
+   * - ``equiv-final-core``, ``equiv-final-top``
+     - pass
+     - 25, 21
+   * - ``flat-timing``, ``test-flat-timing``
+     - pass; the summary is identical to the build's (setup +5.05 ps at SS, hold +4.95 ps at FF)
+     - 212, 24
+   * - ``eco-designs``, ``bench-eco``, ``test-bench-eco-unknown``, ``equiv-eco-core``
+     - pass (24 of 24 runs)
+     - 1, 33, 1, 23
+
+Not run in the clone: the sign-off command, and ``top-ir`` and ``top-ir-eco``, which read its power
+reports. The sign-off runs of this record read the layouts above, which the clean build reproduced
+exactly.
