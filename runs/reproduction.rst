@@ -62,6 +62,20 @@ another:
      - pass (24 of 24 runs)
      - 1, 33, 1, 23
 
-Not run in the clone: the sign-off command, and ``top-ir`` and ``top-ir-eco``, which read its power
-reports. The sign-off runs of this record read the layouts above, which the clean build reproduced
-exactly.
+The sign-off command then ran whole on the partition in the clone
+(``signoff run signoff/merge_core.toml -j 4``, 49 minutes)::
+
+    PASS  slack        36 of 36 items passed, 1633 s
+    PASS  ir           2 of 2 items passed, 2293 s
+    PASS  drc          3 of 3 items passed, 2693 s
+    PASS  mutants      2 of 2 items passed, 2902 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS merge_core: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its setup (+12.9 ps), hold (+4.9 ps), power (138.0 mW), drop (0.749 %) and mutant figures equal those
+of the build's run. The lock check had nothing to compare there, because the clone does not stand beside
+the locked limits; it passes in the checkout.
+
+Not run in the clone: the sign-off command on the two tops, and ``top-ir`` and ``top-ir-eco``, which read
+the tops' power reports. The tops' sign-off runs in this record read the layouts above, which the clean
+build reproduced exactly.
