@@ -782,3 +782,19 @@ run again in the sign-off command (``signoff run signoff/merge_core_eco.toml --o
     SIGNOFF PARTIAL merge_core_eco (not signed off): 2 passed; ...
 
 The ECO top's release run below runs the new benches in full.
+
+The ECO top's release run (``signoff run signoff/neuse_mrg_eco.toml -j 4 --release``, 2 h 30 min) ran
+the change's benches with both new tests, in the RTL, gate-level and mutant checks. It passes every check
+but the drop, which the release bars do not allow as open::
+
+    PASS  frozen       4 of 4 items passed, 288 s
+    PASS  bench        16 of 16 items passed, 4386 s
+    PASS  gatesim      24 of 24 items passed, 4698 s
+    PASS  slack        36 of 36 items passed, 6156 s
+    PASS  mutants      2 of 2 items passed, 6271 s
+    FAIL  ir           0 of 2 items passed, 6973 s
+            fail drop/VDD: 4.727 % (at most 0.8), 33.1 mV at u_core2 (349.12, 75.06) [open: tool: ...]
+            fail drop/VSS: 4.561 % (at most 0.8), 31.9 mV at u_core2 (348.963, 75.06) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 9000 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL neuse_mrg_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
