@@ -12,8 +12,9 @@ ring. The kit is ASAP7, and the core clock is 1.175 GHz (851 ps) at SS,
 ![Routed neuse_mrg top: four merge_core partitions under the strip with the staging memories](doc/images/neuse_mrg_final.png)
 
 The partition `merge_core` is signed off: the sign-off command's whole
-run on route-06 ends in SIGNOFF PASS. The top `neuse_mrg` is not: its
-whole run on top-close-06 ends in SIGNOFF OPEN: 28 checks pass, setup
+run on route-06 ends in SIGNOFF PASS, also with `--release`. The top
+`neuse_mrg` is not: its whole run on top-close-06 ends in SIGNOFF OPEN,
+and its release run fails on the same item alone. 28 checks pass, setup
 at SS (+1.9 ps) and hold at FF (+9.9 ps) among them. The one open item is the static
 drop, where the command draws each partition's whole current at one node
 and reads 4.7%, while the project's own check, with the current spread
@@ -94,7 +95,9 @@ outline are unchanged. The ECO partition's whole sign-off run passes
 moved), also with `--release`. The ECO top's whole run ends in SIGNOFF
 OPEN with 29 checks passed (setup +5.5 ps at SS, hold +9.9 ps at FF, the
 frozen base, DRC, mutants and levels among them) and only the drop open,
-as at the base top; `make top-ir-eco` reads 0.697% and 0.641% there. The workload
+as at the base top; `make top-ir-eco` reads 0.697% and 0.641% there.
+Its release run, whose benches hold the new tests of review rows E5 and
+E8, fails on the drop alone with 30 checks passed. The workload
 measures 200 records per 1,000 cycles per core and 802 at the top with
 the mode on.
 
@@ -154,20 +157,29 @@ Open (each with its figure in `signoff/pending`):
 
 Release 1.0 is the last commit titled "Release 1.0" (2026-12-24). It hands over both
 revisions from route-06 and top-close-06 (top-route-06 with the top's
-closing stage) and the ECO stages on them, and replaces the earlier
-commits of that title (`31f0e8a`, `3d0cb32`), which released layouts on
-which the top still missed setup.
+closing stage) and the ECO stages on them. It replaces the earlier
+commits of that title: `31f0e8a` and `3d0cb32` released layouts on which
+the top still missed setup, and `02d14b7` the same layouts as this one
+before the ECO top's verdict, the release runs and the tests of the
+change's review rows E5 and E8.
 
 | level | base revision | ECO revision |
 |---|---|---|
-| `merge_core` | SIGNOFF PASS (28 checks); `--release`: SIGNOFF PASS (29 checks, record included) | SIGNOFF PASS (29 checks, frozen base included); `--release` not run |
-| `neuse_mrg` | SIGNOFF OPEN (28 checks pass; drop open, tool); `--release` not run | no verdict: whole run stopped unfinished; 25 checks passed (setup +5.5 ps, hold +9.9 ps, frozen, routing, equiv), drop open (tool), mutants, DRC and goals not ended |
+| `merge_core` | SIGNOFF PASS (28 checks); `--release`: SIGNOFF PASS (29 checks, record included) | SIGNOFF PASS (29 checks, frozen base included); `--release`: SIGNOFF PASS (30 checks) |
+| `neuse_mrg` | SIGNOFF OPEN (28 checks pass; drop open, tool); `--release`: SIGNOFF FAIL on the drop alone (29 checks pass) | SIGNOFF OPEN (29 checks pass; drop open, tool); `--release`: SIGNOFF FAIL on the drop alone (30 checks pass) |
 
-The `--release` runs of the top and of the ECO revision were not made,
-for lack of time; the top cannot pass the release bars, which allow
-nothing open, while the command's drop model stays open. The layouts
-and sign-off runs come from a build of this checkout's files stage by
-stage; one `make signoff` from a clean checkout was not run end to end.
+The tops cannot pass the release bars, which allow nothing open, while
+the command's drop model stays open (`runs/top-close.rst`,
+`runs/eco.rst`). The layouts and sign-off runs come from a build of this
+checkout's files stage by stage. `make handoff` from a clean clone
+rebuilt every database, DEF and view of both revisions byte for byte, and
+every GDS apart from its dates
+(`runs/reproduction.rst`), and the own checks of `make signoff` passed
+there, all but the two drop checks, which read the command's power
+reports. The partition's whole sign-off run there ends in SIGNOFF PASS
+with the same figures. The command's runs of the tops were not repeated
+on that clone, so one `make signoff` from a clean checkout has not been
+run end to end.
 
 ## Building and testing
 
