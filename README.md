@@ -129,6 +129,8 @@ Closed:
   extraction, with each partition's clock pin balanced by its mean
   register latency (`runs/clock-balance.rst`) and the scan outputs timed
   in the repairs.
+- One `make signoff` from a clean checkout, end to end: the verdicts and
+  figures of this README (`runs/reproduction.rst`).
 - The project's own checks, each seen to fail on its own bad input: the
   floorplan check, the target check, the scan shift simulation, the
   four-state reset check, flat timing, the routed equivalence proof, the
@@ -191,7 +193,7 @@ Verilator, z3 (the ECO patch's proofs) and the four tools named in
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage at both levels beside the flow at full size to the final layout of both levels, then every own check with its failing case and the early sign-off check on each placed DEF |
-| `make signoff` | both levels to GDS and hand-off views, the sign-off command on each level, then the own checks |
+| `make signoff` | both levels to GDS and hand-off views, the sign-off command on each level, then the own checks; `SIGNOFF_FULL_CORES` (4 unless set) gives each sign-off run its workers |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make bench` | every bench run in both simulators |
 | `make synth-core`, `make synth-top` | synthesis |
