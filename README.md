@@ -157,13 +157,14 @@ Open (each with its figure in `signoff/pending`):
 
 ## Release 1.0
 
-Release 1.0 is the last commit titled "Release 1.0" (2026-12-24). It hands over both
+Release 1.0 is the last commit titled "Release 1.0" (2026-12-25). It hands over both
 revisions from route-06 and top-close-06 (top-route-06 with the top's
 closing stage) and the ECO stages on them. It replaces the earlier
 commits of that title: `31f0e8a` and `3d0cb32` released layouts on which
 the top still missed setup, and `02d14b7` the same layouts as this one
 before the ECO top's verdict, the release runs and the tests of the
-change's review rows E5 and E8.
+change's review rows E5 and E8, and `d8ae25f` the same layouts and
+verdicts before the run of `make signoff` from a clean checkout.
 
 | level | base revision | ECO revision |
 |---|---|---|
@@ -172,16 +173,14 @@ change's review rows E5 and E8.
 
 The tops cannot pass the release bars, which allow nothing open, while
 the command's drop model stays open (`runs/top-close.rst`,
-`runs/eco.rst`). The layouts and sign-off runs come from a build of this
-checkout's files stage by stage. `make handoff` from a clean clone
-rebuilt every database, DEF and view of both revisions byte for byte, and
-every GDS apart from its dates
-(`runs/reproduction.rst`), and the own checks of `make signoff` passed
-there, all but the two drop checks, which read the command's power
-reports. The partition's whole sign-off run there ends in SIGNOFF PASS
-with the same figures. The command's runs of the tops were not repeated
-on that clone, so one `make signoff` from a clean checkout has not been
-run end to end.
+`runs/eco.rst`). One `make signoff` from a clean checkout of `d8ae25f`
+(`make signoff SIGNOFF_FULL_CORES=12`, 3 h 51 min) rebuilt every
+layout and view of both revisions, byte for byte apart from dates, and
+gave the whole runs' verdicts of the table above: SIGNOFF PASS at both partitions
+and SIGNOFF OPEN at both tops on the drop alone (29, 29, 30 and 30
+checks passed, the record check included), each run's figures equal to
+those of the runs the table names, and every own check of the target
+passing (`runs/reproduction.rst`).
 
 ## Building and testing
 
