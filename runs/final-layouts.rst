@@ -149,7 +149,7 @@ The top's power and drop, in a run of their own once the partition's run had end
 
 ``make top-ir`` on the same layout and powers reads 0.697% on VDD and 0.642% on VSS.
 
-The top's own run of every other check ended at its DRC step when the session's processes were
+The top's own run of every other check ended at its DRC step when the machine's processes were
 stopped; every check that had finished passed::
 
     PASS  equiv        6 of 6 items passed, 347 s
@@ -206,7 +206,7 @@ extraction and kept its 5 ps margin, and sign-off's extraction reads them 8 ps w
 at FF, and shift mode meets setup and hold at every corner. The miss was listed in ``signoff/pending``
 while the run went on, after its slack check had ended, so the run counts it as failed rather than
 open. A repair of the routed top against sign-off's parasitics, and another whole run, were not made
-in this session.
+in that round (``runs/top-close.rst`` takes them up).
 
 Flat timing on the same layouts passes both modes at every corner (functional setup +5.7 ps at SS,
 hold +5.0 ps at FF), the partitions' registers lie -5.7 to +3.7 ps at SS from the top's mean latency,

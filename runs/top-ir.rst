@@ -7,7 +7,7 @@ The whole sign-off run of the top (commit d369df2) read 4.74% on VDD and 4.57% o
 How the partitions' current enters the grid
 -------------------------------------------
 
-We ran the sign-off command's power and drop checks alone on the top of this session's first rebuild
+We ran the sign-off command's power and drop checks alone on the top of the first rebuild
 (``signoff run signoff/neuse_mrg.toml --only power,ir``) and read its ``ir/VDD.voltage.csv`` and the
 script that it runs (``ir/VDD.tcl``):
 
@@ -54,7 +54,7 @@ The M6 and M7 straps and the M7 pins are unchanged.
      - VDD, own check
      - VSS, own check
      - sign-off's figure
-   * - M5 straps at 5.4 um (this session's first rebuild)
+   * - M5 straps at 5.4 um (the first rebuild)
      - 1.135%
      - 0.805%
      - 0.815% with the partitions at no power
@@ -70,6 +70,10 @@ The command was run again on top-route-04 once it had reached version 1.6d
 (``signoff run signoff/neuse_mrg.toml --only ir``). It gave the same figures, 4.733% on VDD and 4.567%
 on VSS, and its ``ir/VDD.voltage.csv`` still holds one M1 node for each partition (``u_core2`` at
 349.12, 75.06 um, 0.667 V). The two rows stay listed as a fault of the command.
+
+A later run at the same version, on the closed layouts of both tops (``--only ir`` on top-close-06 and on
+``eco_close``, 1,280 s and 1,638 s), gave 4.7323% and 4.727% on VDD and 4.5663% and 4.561% on VSS at the
+same node of ``u_core2``.
 
 ECO top
 -------
