@@ -123,3 +123,98 @@ Not checked
 - The partition's twelve runs take 7.7 s together in Verilator. The top's take 40.6 s, and the
   command notes that this slows the gate-level and mutant checks. The top's listed runs did not
   change in this pass.
+
+Second draw at the partition
+----------------------------
+
+The check draws its mutants from a seed, and ``--seed 2`` gives another draw of the same sizes. On
+the benches above that draw caught 25 of 30 over all modules (83.3%, below the bar) and 18 of 20 in
+control logic. We worked each of its seven survivors through against the interface note. Two show
+at the ports and are now caught by new jobs in existing runs. The other five change nothing that the
+note fixes, as far as we can argue, and stay survivors because the command's proof did not decide
+them. The run list is unchanged, and ``+test=workload`` is untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+   * - default, all modules (30)
+     - 29
+     - 29
+   * - default, control logic (20)
+     - 19
+     - 19
+   * - seed 2, all modules (30)
+     - 25
+     - 27
+   * - seed 2, control logic (20)
+     - 18
+     - 18
+
+Both draws ran after the change as ``signoff run signoff/merge_core.toml --only mutants -j 4`` and
+the same with ``--seed 2``, each into its own ``--out`` folder outside the checkout. The default
+draw took 386 s and kept the two survivors listed above. The second draw took 478 s and reports::
+
+   all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+``--only bench`` passes, and the twelve runs now take 9.0 s together in Verilator (7.7 s before).
+
+New checks
+~~~~~~~~~~
+
+- Mutant 0, ``end_known`` of way 9 in the fill unit not set by a final write. The assembler then
+  neither cuts the word that holds the run's end nor skips the words past it, while the interface
+  asks for the missing value bytes of a cut record as zeros. ``+test=run_errors`` now ends with two
+  jobs in which every run's length falls inside the value of its last record. On half of the ways
+  the value would end within the final beat, which still carries the bytes past the length, and on
+  the others it reaches past that beat. The halves swap in the second job. The mutant stalls the
+  first job, where way 9 has the longer value. A scratch copy of the bench that ran only the second
+  job saw a value byte of 0x66 where 0x00 was expected.
+- Mutant 2, an ended traveler flagged as a tie at node 0 of level 2 of the tree. This is survivor
+  106 of the default draw one level higher. ``+test=ones_prefix`` now ends with three jobs in which
+  blocks of 2, 4 and 8 ways alternate between live runs whose first key begins with eight zero bytes
+  and runs whose first record has a key length of 0. Such a run ends at once with a zero prefix, so
+  its entry meets a live zero prefix at levels 1, 2 and 3. The mutant sends the pair to the
+  resolver, which orders the ended entry first, and the output breaks at its first byte.
+
+Survivors that stay
+~~~~~~~~~~~~~~~~~~~
+
+None of these was proved by the command. Each was tried by all twelve runs of the second draw.
+
+- 7, bit 11 of the resident key's start offset inverted on the resident key bus. The resolver takes
+  bank addresses from start bits 9 to 3, after adding 3 and the chunk step, whose carries move
+  upward, and byte offsets from bits 2 to 0. Bit 11 reaches only an unused high bit of the word
+  index. The tie runs (``+test=tier_ties``, ``+test=long_records``, ``+test=refill_tie``) pass. This
+  is the argument of top survivor 12.
+- 11, the ``clk`` side's synchronizer of the ring reset in the core registers held at 0. The source
+  side of the status crossing is then cleared only by the crossing's own synchronizer of the
+  destination reset, which rises about one ring cycle later. In that window the source can load a
+  new word and toggle its request, but the destination is in reset before the toggle reaches it,
+  and the request is cleared before that reset ends. ``+test=ring_reset`` and
+  ``+test=both_resets``, which read the status after ring resets in mid-job and across the end of a
+  job, pass.
+- 27, the clock-gate enable of the resolver's side registers held on. The registers then reload in
+  every cycle from the winner-field and resident registers, which load only on a push or on the
+  resolver's own field request. Neither happens between the field phase and the decision, because
+  pushes happen only while the tree loads. A scratch copy of the bench compared the reloaded values
+  with the held ones in every cycle of the compare states over the twelve runs (about 300,000
+  cycles) and found a difference only at time 0, before the reset had acted.
+- 93, ``write_valid[0]`` left out of ``landing_empty``. ``job_done`` could then come a cycle early
+  while the last word of a beat is in the write stage and every slot is free. At the end of a merge
+  every way has ended, so a beat writes only if its first word was written before its way ended,
+  and the last ended head still has to load, climb the tree and leave the assembler before that
+  state is reached. The same scratch copy never saw the assembler waiting for empty slots with a
+  write in tier 0's stage. ``+test=run_errors`` and ``+test=fill_bursts``, with beats still in
+  flight for ended ways, pass.
+- 104, an absent way 2 whose parser is made active at the job start. Beats for an absent way are
+  taken and dropped, so its bank gets no write, its parser never finds a written word to read and
+  nothing is parsed. Every run with absent ways passes, among them the zero-prefix jobs of
+  ``+test=ones_prefix``.
+
+``make bench`` ran both benches in both simulators and passed, and ``make bench-ways8`` ran the
+benches at eight ways after the change and passed (25 runs). The ECO patch of the benches still applies without fuzz, with its later hunks
+for the core's bench at an offset, and ``make bench-eco`` and ``make test-bench-eco-unknown`` pass.

@@ -597,31 +597,82 @@ module merge_core_tb;
   // Odd ways absent and every even way's first key with a prefix of eight zero bytes. Right after
   // reset an absent way's head also shows a zero prefix, which must not count as a tie.
   function automatic void zero_prefix_runs(ref run_input job_runs[$]);
+    job_runs.delete();
+    for (int w = 0; w < WAYS; w++) begin
+      if (w % 2 == 1)
+        job_runs.push_back(workload.empty_run());
+      else
+        job_runs.push_back(zero_prefix_run());
+    end
+  endfunction
+
+  // Blocks of ways alternate between live zero prefixes and runs whose first record has a key
+  // length of 0. Such a run ends at once with a zero prefix of its own, and the block's ended entry
+  // climbs to the node where it meets a live zero prefix, which must not count as a tie.
+  function automatic void zero_prefix_blocks(int block, ref run_input job_runs[$]);
+    job_runs.delete();
+    for (int w = 0; w < WAYS; w++) begin
+      job_runs.push_back(zero_prefix_run());
+      if ((w / block) % 2 == 1)
+        job_runs[w].data[0] = 8'h00;
+    end
+  endfunction
+
+  function automatic run_input zero_prefix_run();
+    run_input run;
     bytes_t key;
     shape s;
     s = new();
     s.records_max = 12;
     s.ones_percent = 0;
+    workload.keys.delete();
+    key = {8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    key = {key, workload.random_bytes(workload_rng.range(0, 6), 0)};
+    workload.keys.push_back(key);
+    repeat (workload_rng.range(1, 12)) begin
+      key = workload.make_key(s);
+      key[0] = key[0] | 8'h01;
+      workload.keys.push_back(key);
+    end
+    workload.sort_keys();
+    run = workload.empty_run();
+    foreach (workload.keys[i])
+      workload.append_record(run, workload.keys[i], workload_rng.range(0, 20));
+    workload.close_run(run);
+    return run;
+  endfunction
+
+  // Every run's length ends inside the value of its last record. Where the whole value would end in
+  // the final beat, the beat still carries its bytes past the length, which must go out as zeros.
+  // Elsewhere the value reaches past the final beat. The two cases alternate across the ways.
+  function automatic void value_cut_runs(int first, ref run_input job_runs[$]);
+    shape s;
+    bytes_t key;
+    int key_end;
+    int length;
+    int beat_end;
+    int stop;
+    s = new();
+    s.records_max = 4;
+    s.long_value_percent = 0;
     job_runs.delete();
     for (int w = 0; w < WAYS; w++) begin
-      if (w % 2 == 1) begin
-        job_runs.push_back(workload.empty_run());
-        continue;
+      job_runs.push_back(workload.random_run(s));
+      key = workload.random_bytes(workload_rng.range(1, 20), 0);
+      key_end = job_runs[w].data.size() + 3 + key.size();
+      length = key_end + workload_rng.range(0, 8);
+      if ((w + first) % 2 == 0) begin
+        if (length % 32 == 0)
+          length++;
+        beat_end = (length / 32 + 1) * 32;
+        stop = workload_rng.range(length + 1, beat_end);
+      end else begin
+        beat_end = ((length + 31) / 32) * 32;
+        stop = workload_rng.range(beat_end + 1, beat_end + 40);
       end
-      workload.keys.delete();
-      key = {8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
-      key = {key, workload.random_bytes(workload_rng.range(0, 6), 0)};
-      workload.keys.push_back(key);
-      repeat (workload_rng.range(1, 12)) begin
-        key = workload.make_key(s);
-        key[0] = key[0] | 8'h01;
-        workload.keys.push_back(key);
-      end
-      workload.sort_keys();
-      job_runs.push_back(workload.empty_run());
-      foreach (workload.keys[i])
-        workload.append_record(job_runs[w], workload.keys[i], workload_rng.range(0, 20));
-      workload.close_run(job_runs[w]);
+      workload.append_record(job_runs[w], key, stop - key_end);
+      job_runs[w].length = length;
+      job_runs[w].present = 1;
     end
   endfunction
 
@@ -714,6 +765,12 @@ module merge_core_tb;
       job_runs[w].present = job_runs[w].length > 0;
     end
     run_job(job_runs, 0, 4000);
+
+    // Values cut by the length on every way, within the final beat and past it
+    for (int first = 0; first < 2; first++) begin
+      value_cut_runs(first, job_runs);
+      run_job(job_runs, 0, 8000);
+    end
   endtask
 
   // A 700-byte winner at bytes 200 to 900 of its run is followed by a 200-byte key that ties with
@@ -784,6 +841,12 @@ module merge_core_tb;
     run_job(job_runs, 0, 40000);
     repeat (3) begin
       workload.ones_runs(WAYS, job_runs);
+      run_job(job_runs, 0, 40000);
+    end
+
+    // Ended runs beside zero prefixes at each level above the leaves
+    for (int block = 2; block < WAYS; block *= 2) begin
+      zero_prefix_blocks(block, job_runs);
       run_job(job_runs, 0, 40000);
     end
   endtask
