@@ -218,3 +218,53 @@ None of these was proved by the command. Each was tried by all twelve runs of th
 ``make bench`` ran both benches in both simulators and passed, and ``make bench-ways8`` ran the
 benches at eight ways after the change and passed (25 runs). The ECO patch of the benches still applies without fuzz, with its later hunks
 for the core's bench at an offset, and ``make bench-eco`` and ``make test-bench-eco-unknown`` pass.
+
+Other draws
+~~~~~~~~~~~
+
+A third draw at the partition and two more at the top were run to see how much the figures depend on
+the draw. These survivors were not worked through, and none of them is answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and draw
+     - all modules (30)
+     - control logic (20)
+     - run
+   * - ``merge_core``, seed 3, benches before and after the change above
+     - 27
+     - 17
+     - 376 s, 380 s
+   * - ``neuse_mrg``, seed 2
+     - 26
+     - 18
+     - 1,304 s
+   * - ``neuse_mrg``, seed 3
+     - 28
+     - 17
+     - 1,406 s
+
+Every one of these passes both bars. Their survivors:
+
+- ``merge_core``, seed 3: ``fill_closed`` of way 3 not set by a write, bit 21 of the record count
+  stuck at 0 on the register read (a count of two million records, beyond any short run), bit 11 of
+  one parser's ``look_key_end`` stuck at 0, one parser's ``kept_needed[2]`` stuck at 1 in its bank
+  request, a sentinel traveler flagged as a tie at node 2 of level 1, and one parser's
+  ``kept_active`` set at every job start.
+- ``neuse_mrg``, seed 2: ``port_closed[0]`` of one core's fill unit stuck at 0, bit 14 of one
+  parser's ``parse_key_end`` inverted in its subtract, bit 29 of one staging buffer's
+  ``last_keep`` stuck at 0, bit 2 of one landing slot's byte count stuck at 1, the status crossing's
+  request held clear by its reset synchronizer, and one parser's ``kept_active`` inverted after a
+  cut look-ahead.
+- ``neuse_mrg``, seed 3: bit 35 of the status crossing's held word stuck at 0, bit 7 of the register
+  address stuck at 0 in the decode of ``CORE_RECORDS``, the status crossing's request inverted, one
+  landing slot's clock-gate enable without its reset term, and one parser's ``write_fault`` taking
+  writes for every way of its tier.
+
+The decode survivor of the third top draw is a weakness of the benches: an address that holds no
+register must read as zero, and ``CORE_RECORDS`` with bit 7 set would then return the record count.
+Both benches read unmapped addresses only right after reset, while the count is still zero.
+
+The commands were ``signoff run signoff/NAME.toml --only mutants --seed N -j 4``, each into its own
+``--out`` folder outside the checkout.
