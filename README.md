@@ -57,7 +57,7 @@ only, so timing and power are estimates.
 | static IR drop | 1.2% partition, 0.8% top | partition 0.75% (VDD) and 0.65% (VSS); top 0.698% (VDD) and 0.642% (VSS) with each partition's current over its supply pins; the command's one-node model reads 4.73% (listed, tool) | sign-off, `make top-ir` on top-close-06 |
 | scan | eight clk chains and one ring_clk chain per partition, nine at top | all chains whole; every chain shifts a pattern through at both levels; the top's chains pass cores 0 to 3 and then the top's own flops | `make scan-sim-core`, `make scan-sim-top` |
 | coverage | 90% of lines and branches | both levels pass the bar | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20; the top passes both bars | sign-off, `runs/mutants.rst` |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20; in a second draw (seed 2) 27 of 30 and 18 of 20 after two new bench jobs, 25 of 30 before; the top passes both bars in three draws | sign-off, `runs/mutants.rst` |
 
 ## RTL freeze
 
@@ -153,7 +153,10 @@ Open (each with its figure in `signoff/pending`):
 - The ECO top's static drop in the command (4.73% and 4.56%), for the
   same reason as at the base top; `make top-ir-eco` stands in and passes.
 - Mutants that survive without the command's proof: two at the partition
-  and five at the top (`runs/mutants.rst`).
+  and five at the top in the sign-off draw, five more in the partition's
+  second draw, and those of three further draws that were not worked
+  through (`runs/mutants.rst`). The benches read unmapped core addresses
+  only right after reset, so an alias of `CORE_RECORDS` would not show.
 
 ## Release 1.0
 
@@ -163,12 +166,13 @@ closing stage) and the ECO stages on them. It replaces the earlier
 commits of that title: `31f0e8a` and `3d0cb32` released layouts on which
 the top still missed setup, and `02d14b7` the same layouts as this one
 before the ECO top's verdict, the release runs and the tests of the
-change's review rows E5 and E8, and `d8ae25f` the same layouts and
-verdicts before the run of `make signoff` from a clean checkout.
+change's review rows E5 and E8, `d8ae25f` the same layouts and
+verdicts before the run of `make signoff` from a clean checkout, and
+`3685c1e` the same before the partition bench's two new jobs.
 
 | level | base revision | ECO revision |
 |---|---|---|
-| `merge_core` | SIGNOFF PASS (28 checks); `--release`: SIGNOFF PASS (29 checks, record included) | SIGNOFF PASS (29 checks, frozen base included); `--release`: SIGNOFF PASS (30 checks) |
+| `merge_core` | SIGNOFF PASS (29 checks, lock and record included); `--release`: SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, frozen base included); `--release`: SIGNOFF PASS (30 checks) |
 | `neuse_mrg` | SIGNOFF OPEN (28 checks pass; drop open, tool); `--release`: SIGNOFF FAIL on the drop alone (29 checks pass) | SIGNOFF OPEN (29 checks pass; drop open, tool); `--release`: SIGNOFF FAIL on the drop alone (30 checks pass) |
 
 The tops cannot pass the release bars, which allow nothing open, while
@@ -181,6 +185,16 @@ and SIGNOFF OPEN at both tops on the drop alone (29, 29, 30 and 30
 checks passed, the record check included), each run's figures equal to
 those of the runs the table names, and every own check of the target
 passing (`runs/reproduction.rst`).
+
+Since `d8ae25f` only the partition bench, the run records and the
+documents have changed. The partitions' runs of the table were repeated
+on the changed bench at `67ac7e0` (whole run of the base) and `aa9a269`
+(its release run and both runs of the ECO revision), on the same
+layouts: all four end in SIGNOFF PASS with the figures that the table of
+targets gives (`runs/mutants.rst`). The tops' runs of the table stand,
+since nothing that they read has changed. The four drop rows were tried
+again at both tops with the command's version 1.6d and gave the same
+figures (`runs/top-ir.rst`).
 
 ## Building and testing
 
