@@ -262,9 +262,26 @@ Every one of these passes both bars. Their survivors:
   landing slot's clock-gate enable without its reset term, and one parser's ``write_fault`` taking
   writes for every way of its tier.
 
-The decode survivor of the third top draw is a weakness of the benches: an address that holds no
-register must read as zero, and ``CORE_RECORDS`` with bit 7 set would then return the record count.
-Both benches read unmapped addresses only right after reset, while the count is still zero.
+The decode survivor of the third top draw showed a weakness of the benches. An address that holds no
+register must read as zero, but this mutant returns the record count at ``CORE_RECORDS`` with bit 7
+set (0x82). The top bench still reads unmapped addresses only right after reset, while the count is
+still zero, so it cannot see the fault.
+
+The partition bench now sweeps the core's registers in its ``ring_reset`` run. After a job that sent
+records, it reads every address from 0x00 to 0xff and expects the job's status and record count,
+``WAYS`` in ``CORE_CONFIG``, ``CORE_CTRL`` at 1 after a write of 1 in the ECO revision (0 in the base
+revision) and zero everywhere else. Every unmapped address then takes a write of a random value with
+bit 0 set, the sweep is repeated, and one more job must run and report its status. The run grows from
+68 us to 257 us of simulated time. On a copy of ``core_regs.sv`` in which ``CORE_RECORDS`` also
+answers at 0x82, built with Verilator as the sign-off command builds the bench, the run failed::
+
+   BENCH FAIL at 94924000 ps: address 82 after a job reads 1d1, expected 0
+   BENCH FAIL at 191804000 ps: address 82 after the unmapped writes reads 1d1, expected 0
+
+On the real RTL the run passes, and so does the ECO revision's ``ring_reset`` run, where the same
+copy of the decode also fails. With the sweep in place the partition's default draw still catches
+29 of 30 and 19 of 20 (337 s), and its seed 2 draw 27 of 30 and 18 of 20 (339 s). The top draw was
+not repeated, because the top bench is unchanged.
 
 The commands were ``signoff run signoff/NAME.toml --only mutants --seed N -j 4``, each into its own
 ``--out`` folder outside the checkout.

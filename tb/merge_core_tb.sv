@@ -1039,6 +1039,11 @@ module merge_core_tb;
     ring.returned.delete();
     random_job(job_runs, s, 10, 0);
     run_job(job_runs, 0, 60000);
+
+    // Every address after a job, and a job after writes to every unmapped one
+    register_sweep();
+    random_job(job_runs, s, 10, 0);
+    run_job(job_runs, 0, 60000);
   endtask
 
   // Both resets at their minimum length from a random start, and each reset
@@ -1154,6 +1159,55 @@ module merge_core_tb;
       check(ring.returned[0][143:16] == 128'(WAYS) && ring.returned[0][7:0] == 8'b0100_0101, "first back-to-back frame");
       check(ring.returned[1][143:16] == 128'h55 && ring.returned[1][7:0] == 8'b0000_1010, "second back-to-back frame");
       check(ring.returned[2][7:0] == 8'b0100_0000, "third back-to-back frame");
+    end
+  endtask
+
+  // Reads every core address after a job, so that an address that aliases a register shows that
+  // register's value. The count and status are not zero here, unlike after reset. Every unmapped
+  // address then takes a write with bit 0 set, which would set CORE_CTRL in the ECO revision if a
+  // write reached it.
+  task automatic register_sweep();
+    logic [127:0] expected[256];
+    logic [127:0] value;
+    logic [7:0] addresses[$];
+    logic [127:0] values[$];
+    int match;
+
+    // Values after the job
+    match = scoreboard.complete();
+    if (match < 0)
+      match = 0;
+    for (int address = 0; address < 256; address++)
+      expected[address] = '0;
+    expected[CORE_STATUS][WAYS-1:0] = scoreboard.expected_errors[match][WAYS-1:0];
+    expected[CORE_STATUS][17] = 1'b1;
+    expected[CORE_RECORDS] = 128'(scoreboard.expected_records[match]);
+    expected[CORE_CONFIG] = 128'(WAYS);
+    check(expected[CORE_RECORDS] != '0, "register sweep after a job without records");
+
+    // CORE_CTRL set where it holds a bit
+    ring.write(0, CORE_CTRL, 128'h1);
+    expected[CORE_CTRL] = eco ? 128'h1 : 128'h0;
+    ring.wait_cycles(10);
+    for (int address = 0; address < 256; address++) begin
+      ring.read(0, 8'(address), value);
+      check(value == expected[address], $sformatf("address %02x after a job reads %0x, expected %0x", address, value, expected[address]));
+    end
+    ring.write(0, CORE_CTRL, 128'h0);
+    expected[CORE_CTRL] = '0;
+
+    // Writes to every unmapped address
+    for (int address = 0; address < 256; address++) begin
+      if (8'(address) inside {CORE_CTRL, CORE_STATUS, CORE_RECORDS, CORE_CONFIG})
+        continue;
+      addresses.push_back(8'(address));
+      values.push_back({choices.next(), choices.next()} | 128'h1);
+    end
+    ring.write_batch(0, addresses, values);
+    ring.wait_cycles(10);
+    for (int address = 0; address < 256; address++) begin
+      ring.read(0, 8'(address), value);
+      check(value == expected[address], $sformatf("address %02x after the unmapped writes reads %0x, expected %0x", address, value, expected[address]));
     end
   endtask
 
