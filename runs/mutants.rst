@@ -289,14 +289,16 @@ The commands were ``signoff run signoff/NAME.toml --only mutants --seed N -j 4``
 Sign-off on the changed bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's whole and release runs of both revisions were repeated on the changed bench, on the
-layouts of route-06 and its ECO stage, each with ``-j 12``::
+The partition's whole and release runs of both revisions were repeated on the changed bench (the two
+new jobs and the register sweep, commit ``5921985``), on the layouts of route-06 and its ECO stage,
+each with ``-j 12``::
 
    SIGNOFF PASS merge_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS merge_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
    SIGNOFF PASS merge_core_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS merge_core_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults  (--release)
 
-They took 1,074, 1,126, 1,148 and 1,142 s. Their figures equal those of the earlier runs (setup
+They took 1,203, 1,202, 1,482 and 1,525 s. The same four runs had also passed with the same
+figures on the bench with the two new jobs alone (commits ``67ac7e0`` and ``aa9a269``). Their figures equal those of the earlier runs (setup
 +12.9 ps and +12.9 ps, hold +4.9 ps and +5.3 ps, 138.0 mW and 137.85 mW), and each run's mutant
 check kept the default draw's two survivors, at both revisions.
