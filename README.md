@@ -155,8 +155,10 @@ Open (each with its figure in `signoff/pending`):
 - Mutants that survive without the command's proof: two at the partition
   and five at the top in the sign-off draw, five more in the partition's
   second draw, and those of three further draws that were not worked
-  through (`runs/mutants.rst`). The benches read unmapped core addresses
-  only right after reset, so an alias of `CORE_RECORDS` would not show.
+  through (`runs/mutants.rst`). The top's bench reads unmapped core
+  addresses only right after reset, so an alias of `CORE_RECORDS` there
+  would not show; the partition bench now reads every address after a
+  job.
 
 ## Release 1.0
 
@@ -167,8 +169,9 @@ commits of that title: `31f0e8a` and `3d0cb32` released layouts on which
 the top still missed setup, and `02d14b7` the same layouts as this one
 before the ECO top's verdict, the release runs and the tests of the
 change's review rows E5 and E8, `d8ae25f` the same layouts and
-verdicts before the run of `make signoff` from a clean checkout, and
-`3685c1e` the same before the partition bench's two new jobs.
+verdicts before the run of `make signoff` from a clean checkout,
+`3685c1e` the same before the partition bench's new jobs and its
+register sweep, and `c864231` the same before the register sweep.
 
 | level | base revision | ECO revision |
 |---|---|---|
@@ -188,10 +191,9 @@ passing (`runs/reproduction.rst`).
 
 Since `d8ae25f` only the partition bench, the run records and the
 documents have changed. The partitions' runs of the table were repeated
-on the changed bench at `67ac7e0` (whole run of the base) and `aa9a269`
-(its release run and both runs of the ECO revision), on the same
-layouts: all four end in SIGNOFF PASS with the figures that the table of
-targets gives (`runs/mutants.rst`). The tops' runs of the table stand,
+on the changed bench at `5921985` (whole and release runs of both
+revisions), on the same layouts: all four end in SIGNOFF PASS with the
+figures that the table of targets gives (`runs/mutants.rst`). The tops' runs of the table stand,
 since nothing that they read has changed. The four drop rows were tried
 again at both tops with the command's version 1.6d and gave the same
 figures (`runs/top-ir.rst`).
