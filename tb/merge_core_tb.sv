@@ -67,6 +67,8 @@ module merge_core_tb;
   int fill_gap_percent;
   int refill_ready_percent;
   int out_ready_percent;
+  bit beat_past_end;                       // one more beat after each final beat
+  int beat_wait[int];                      // cycles after the way's last beat, by way * 4096 + beat
 
   // CLOCKS
   longint cycle;
@@ -247,6 +249,7 @@ module merge_core_tb;
   endclass
 
   burst bursts[$];
+  longint way_beat_cycle[WAYS];
   bit beat_in_reset;
   longint request_since;
   bit request_held;
@@ -260,11 +263,13 @@ module merge_core_tb;
     int offset;
     logic [255:0] data;
     bit error;
+    bit past_end;
     run = runs[source.way];
     offset = source.offset + 32 * source.sent;
     for (int i = 0; i < 32; i++)
       data[8 * i +: 8] = (offset + i < run.data.size()) ? run.data[offset + i] : traffic.value();
     error = 0;
+    past_end = offset >= run.length;
     if (run.error_beat >= 0 && offset / 32 >= run.error_beat)
       error = (offset / 32 == run.error_beat) || traffic.chance(50);
     if (error)
@@ -276,9 +281,15 @@ module merge_core_tb;
     fill_way <= WAY_BITS'(source.way);
     fill_data <= data;
     fill_error <= error;
-    fill_final <= offset + 32 >= run.length;
-    fill_bytes <= (offset + 32 >= run.length) ? 6'(run.length - offset) : 6'd32;
+    fill_final <= !past_end && offset + 32 >= run.length;
+    fill_bytes <= (!past_end && offset + 32 >= run.length) ? 6'(run.length - offset) : 6'd32;
   endtask
+
+  function automatic bit beat_due(burst source);
+    int index;
+    index = source.way * 4096 + (source.offset + 32 * source.sent) / 32;
+    return !beat_wait.exists(index) || cycle >= way_beat_cycle[source.way] + beat_wait[index];
+  endfunction
 
   function automatic burst pick_burst();
     burst eligible[$];
@@ -318,6 +329,7 @@ module merge_core_tb;
           if (final_cycle[presented.way] < 0)
             final_cycle[presented.way] = cycle;
         end
+        way_beat_cycle[presented.way] = cycle;
         presented.sent++;
         if (presented.sent == presented.beats)
           foreach (bursts[i])
@@ -325,6 +337,16 @@ module merge_core_tb;
               bursts.delete(i);
               break;
             end
+
+        // Bytes past the run's end, which the core must discard
+        if (fill_final && beat_past_end) begin
+          request = new();
+          request.way = presented.way;
+          request.offset = (runs[presented.way].length + 31) / 32 * 32;
+          request.beats = 1;
+          request.due = cycle;
+          bursts.push_back(request);
+        end
         presented = null;
         fill_valid <= 1'b0;
       end
@@ -362,7 +384,7 @@ module merge_core_tb;
       // Next beat; a presented beat stays until taken
       if (presented == null) begin
         next = pick_burst();
-        if (next != null && !traffic.chance(fill_gap_percent))
+        if (next != null && !traffic.chance(fill_gap_percent) && beat_due(next))
           offer_beat(next);
         else
           fill_valid <= 1'b0;
@@ -548,6 +570,8 @@ module merge_core_tb;
     fill_gap_percent = gaps;
     refill_ready_percent = refill_percent;
     out_ready_percent = out_percent;
+    beat_past_end = 0;
+    beat_wait.delete();
   endfunction
 
   function automatic void random_job(ref run_input job_runs[$], input shape s, input int absent_percent, input int damage_percent);
@@ -676,6 +700,120 @@ module merge_core_tb;
     end
   endfunction
 
+  // Groups of three beats in one way, paced. A 16-byte record fills bytes 0 to 15 of the first beat,
+  // the next record starts at byte 16 and needs two words only, and the third starts at byte 22 of
+  // the second beat, so key byte 7 lies in the third beat. The second beat follows the first after
+  // 1 to 12 cycles, one step more in each group, and the third comes 40 cycles later. A way in the
+  // other tier holds, for each group, a key between the third record's key and the same key with
+  // byte 7 taken from the second beat's first byte. A prefix built from that stale byte puts the
+  // third record ahead of the other way's key.
+  function automatic void beat_step_runs(int way, ref run_input job_runs[$]);
+    bytes_t key;
+    bytes_t other;
+    int start;
+    int partner;
+    partner = way ^ (WAYS / 2);
+    job_runs.delete();
+    for (int w = 0; w < WAYS; w++)
+      job_runs.push_back(workload.empty_run());
+    for (int group = 0; group < 12; group++) begin
+      key = {8'h10, 8'(group), workload.random_bytes(6, 0)};
+      workload.append_record(job_runs[way], key, 16 - 3 - key.size());
+      key = {8'h10, 8'(group), 8'h80, workload.random_bytes(workload_rng.range(5, 13), 0)};
+      workload.append_record(job_runs[way], key, 38 - 3 - key.size());
+      start = job_runs[way].data.size();
+      job_runs[way].data[start - 22] = 8'h10;
+      key = {8'h10, 8'(group), 8'hc0, workload.random_bytes(workload_rng.range(5, 13), 0)};
+      key[7] = 8'he0;
+      workload.append_record(job_runs[way], key, 42 - 3 - key.size());
+      other = key[0:6];
+      other = {other, 8'h80, workload.random_bytes(workload_rng.range(0, 4), 0)};
+      workload.append_record(job_runs[partner], other, workload_rng.range(0, 4));
+      beat_wait[way * 4096 + 3 * group] = (group == 0) ? 0 : 40;
+      beat_wait[way * 4096 + 3 * group + 1] = group + 1;
+      beat_wait[way * 4096 + 3 * group + 2] = 40;
+    end
+    workload.close_run(job_runs[way]);
+    workload.close_run(job_runs[partner]);
+  endfunction
+
+  // Every run ends inside a key of 225 to 255 bytes that starts at byte 1,900 to 1,960 and reaches
+  // past byte 2,112. The header is parsed from the eighth burst, while the key's tail and the run's
+  // end come with the ninth, so the core must hold the record until the end is known. Key ends past
+  // byte 2,048 also bring the upper bits of the key end into that wait.
+  function automatic void late_key_cut_runs(ref run_input job_runs[$]);
+    bytes_t key;
+    int start;
+    int key_end;
+    job_runs.delete();
+    for (int w = 0; w < WAYS; w++) begin
+      job_runs.push_back(workload.empty_run());
+      start = workload_rng.range(1900, 1960);
+      key = workload.random_bytes(workload_rng.range(8, 20), 0);
+      workload.append_record(job_runs[w], key, start - 3 - key.size());
+      key = workload.random_bytes(workload_rng.range(225, 255), 0);
+      key_end = start + 3 + key.size();
+      workload.append_record(job_runs[w], key, workload_rng.range(0, 20));
+      job_runs[w].length = workload_rng.range(2113, key_end - 1);
+      job_runs[w].present = 1;
+    end
+  endfunction
+
+  // Runs of exactly 1,280 bytes: a 256-byte record that is sent early, a record at bytes 256 to 1,247
+  // that is sent late, and a last record in the final beat. A beat past the end lands, if it is not
+  // discarded, on the bank words that still hold the start of the second record.
+  function automatic void past_end_runs(ref run_input job_runs[$]);
+    bytes_t key;
+    job_runs.delete();
+    for (int w = 0; w < WAYS; w++) begin
+      job_runs.push_back(workload.empty_run());
+      key = {8'h10, 8'(w), workload.random_bytes(workload_rng.range(6, 20), 0)};
+      workload.append_record(job_runs[w], key, 256 - 3 - key.size());
+      key = {8'h20, 8'(w), workload.random_bytes(workload_rng.range(6, 20), 0)};
+      workload.append_record(job_runs[w], key, 992 - 3 - key.size());
+      key = {8'h30, 8'(w), workload.random_bytes(workload_rng.range(6, 20), 0)};
+      workload.append_record(job_runs[w], key, 32 - 3 - key.size());
+      workload.close_run(job_runs[w]);
+    end
+  endfunction
+
+  // First keys with a prefix of eight zero bytes: the lowest in ways 2, 6, 10 and 14, the next in
+  // ways 4, 8 and 12, and the highest in way 0, while the odd ways start above them. While the leaves
+  // fill, an empty place in the tree carries run index 0. A placed zero prefix that meets it must not
+  // be ordered against way 0's key, or way 4n climbs ahead of way 4n+2.
+  function automatic void zero_prefix_fill_runs(ref run_input job_runs[$]);
+    bytes_t zeros;
+    bytes_t key;
+    shape s;
+    s = new();
+    s.records_max = 8;
+    s.ones_percent = 0;
+    zeros = {8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    job_runs.delete();
+    for (int w = 0; w < WAYS; w++) begin
+      workload.keys.delete();
+      if (w % 4 == 2)
+        key = {zeros, 8'h10, 8'(w / 4)};
+      else if (w == 0)
+        key = {zeros, 8'hf0, 8'h00};
+      else if (w % 4 == 0)
+        key = {zeros, 8'h80, 8'(w / 4)};
+      else
+        key = {8'h01, 8'(w), workload.random_bytes(8, 0)};
+      workload.keys.push_back({key, workload.random_bytes(workload_rng.range(0, 12), 0)});
+      repeat (workload_rng.range(1, 8)) begin
+        key = workload.make_key(s);
+        key[0] = key[0] | 8'h02;
+        workload.keys.push_back(key);
+      end
+      workload.sort_keys();
+      job_runs.push_back(workload.empty_run());
+      foreach (workload.keys[i])
+        workload.append_record(job_runs[w], workload.keys[i], workload_rng.range(0, 20));
+      workload.close_run(job_runs[w]);
+    end
+  endfunction
+
   // TESTS
   task automatic test_workload();
     run_input job_runs[$];
@@ -771,6 +909,16 @@ module merge_core_tb;
       value_cut_runs(first, job_runs);
       run_job(job_runs, 0, 8000);
     end
+
+    // Long keys cut by the length after the 2 KB point
+    late_key_cut_runs(job_runs);
+    run_job(job_runs, 0, 20000);
+
+    // A beat past every run's end while the output is slow
+    settings(96, 0, 1, 10, 90, 30);
+    beat_past_end = 1;
+    past_end_runs(job_runs);
+    run_job(job_runs, 0, 40000);
   endtask
 
   // A 700-byte winner at bytes 200 to 900 of its run is followed by a 200-byte key that ties with
@@ -849,6 +997,10 @@ module merge_core_tb;
       zero_prefix_blocks(block, job_runs);
       run_job(job_runs, 0, 40000);
     end
+
+    // Zero prefixes met while the leaves fill
+    zero_prefix_fill_runs(job_runs);
+    run_job(job_runs, 0, 40000);
   endtask
 
   // Every way asks for four quarters at the start, so 64 bursts come due
@@ -877,6 +1029,13 @@ module merge_core_tb;
     run_job(job_runs, 0, 80000);
     beat_edge_runs(256 / WAYS - 1, job_runs);
     run_job(job_runs, 0, 80000);
+
+    // Beats of one way at steps of one cycle, for every way
+    for (int way = 0; way < WAYS; way++) begin
+      settings(20, 1, 0, 0, 100, 100);
+      beat_step_runs(way, job_runs);
+      run_job(job_runs, 0, 20000);
+    end
   endtask
 
   // rst_n alone: in mid-traffic, a start offered before the level is out of
