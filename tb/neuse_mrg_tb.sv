@@ -738,6 +738,27 @@ module neuse_mrg_tb;
   endtask
 
   // JOB CONTENTS
+  // One more record in a present run of each core makes the core's output a whole number of
+  // beats, so its last beat has every keep bit set
+  function automatic void whole_beats(ref run_input runs[$]);
+    bytes_t key;
+    int total;
+    int run;
+    key.push_back(8'h7e);
+    for (int c = 0; c < 4; c++) begin
+      total = 0;
+      run = c * WAYS;
+      for (int w = 0; w < WAYS; w++) begin
+        if (runs[c * WAYS + w].present) begin
+          total += runs[c * WAYS + w].length;
+          run = c * WAYS + w;
+        end
+      end
+      workload.append_record(runs[run], key, (64 - (total + 4) % 32) % 32);
+      workload.close_run(runs[run]);
+    end
+  endfunction
+
   function automatic void random_runs(ref run_input runs[$], input shape s, input int absent_percent, input int damage_percent);
     runs.delete();
     for (int r = 0; r < RUN_COUNT; r++) begin
@@ -850,6 +871,27 @@ module neuse_mrg_tb;
     vary_absent(plan, 15);
     start_job(plan);
     wait_jobs(4000);
+    check_after_jobs(plan, 7'b0000100);
+
+    // One way of each tier fails at its first beat while the other ways of the tier are long and
+    // still being parsed, so no parser may take another way's error beat for its own
+    s.records_min = 30;
+    s.records_max = 45;
+    s.long_value_percent = 0;
+    s.long_key_percent = 0;
+    s.tie_percent = 0;
+    s.ones_percent = 0;
+    runs.delete();
+    for (int r = 0; r < RUN_COUNT; r++) begin
+      runs.push_back(workload.random_run(s));
+      while (runs[r].length < 1100)
+        runs[r] = workload.random_run(s);
+      if (r % TIER_WAYS == (r / WAYS) % TIER_WAYS)
+        runs[r].error_beat = 0;
+    end
+    plan = listed_plan(runs);
+    start_job(plan);
+    wait_jobs(80000);
     check_after_jobs(plan, 7'b0000100);
   endtask
 
@@ -979,11 +1021,27 @@ module neuse_mrg_tb;
   task automatic status_through_reset();
     job_plan plan;
     logic [127:0] value;
+    int hops[$];
+    int offsets[$];
     int hop;
     int offset;
     for (int step = 0; step < STATUS_STEPS; step++) begin
-      hop = step % 5;
-      offset = STATUS_FIRST + step / 5;
+      hops.push_back(step % 5);
+      offsets.push_back(STATUS_FIRST + step / 5);
+    end
+
+    // The top's copy also from 3 to 12 ring cycles, where a word left in its crossing by the
+    // reset would show
+    for (offset = 3; offset <= 12; offset++) begin
+      if (offset >= STATUS_FIRST && offset < STATUS_FIRST + STATUS_STEPS / 5)
+        continue;
+      hops.push_back(0);
+      offsets.push_back(offset);
+    end
+
+    foreach (hops[step]) begin
+      hop = hops[step];
+      offset = offsets[step];
       plan = empty_plan();
       start_job(plan);
       wait_jobs(4000);
@@ -1048,6 +1106,7 @@ module neuse_mrg_tb;
   // at all
   task automatic test_ring_reset();
     job_plan plan;
+    run_input runs[$];
     shape s;
     logic [127:0] value;
     int run;
@@ -1076,6 +1135,8 @@ module neuse_mrg_tb;
     check(value == 128'(WAYS | (4 << 8)), "TOP_CONFIG read in the first ring cycle after reset");
     wait_jobs(80000);
     check_after_jobs(plan, 7'b0000100);
+
+    register_sweep(plan, 7'b0000100);
 
     for (int step = 0; step < 6; step++) begin
       s.records_min = 1;
@@ -1106,6 +1167,156 @@ module neuse_mrg_tb;
       check_after_jobs(null, 7'b0000100);
       write_clear();
     end
+
+    // Every core ends with a full beat
+    random_runs(runs, s, 60, 0);
+    whole_beats(runs);
+    plan = new_plan(runs);
+    vary_absent(plan, 10);
+    expect_outputs(plan);
+    for (int c = 0; c < 4; c++)
+      check(plan.models[c].output_bytes.size() % 32 == 0, $sformatf("core %0d output of the full-beat job is not whole beats", c));
+    start_job(plan);
+    wait_jobs(40000);
+    check_after_jobs(plan, 7'b0000100);
+  endtask
+
+  // REGISTER SWEEP
+  // A decode that ignores or misreads one address bit answers one bit away from a register's own
+  // address. The sweep reads those addresses at every node after a job, while the counts and
+  // status are not zero, and writes the ones next to a register that takes writes. Every address
+  // of every node would take 80 s of simulation here, against 40 s for all twelve runs.
+  logic [127:0] sweep_top_status;
+  logic [127:0] sweep_core[4][4];          // CORE_CTRL to CORE_CONFIG of each core
+
+  function automatic logic [127:0] sweep_value(int hop, logic [7:0] address);
+    if (hop == 0)
+      return address == TOP_STATUS ? sweep_top_status : (address == TOP_CONFIG ? 128'(WAYS | (4 << 8)) : '0);
+    return address <= CORE_CONFIG ? sweep_core[hop - 1][address[1:0]] : '0;
+  endfunction
+
+  function automatic bit sweep_mapped(int hop, logic [7:0] address);
+    return hop == 0 ? address <= TOP_CONFIG : address <= CORE_CONFIG;
+  endfunction
+
+  function automatic logic [255:0] with_neighbours(logic [255:0] set, logic [7:0] address);
+    for (int index = 0; index < 8; index++)
+      set[address ^ (8'(1) << index)] = 1'b1;
+    set[address] = 1'b1;
+    return set;
+  endfunction
+
+  // Frames to any mix of nodes, sent with no gap between them and each checked as it comes back
+  task automatic access_batch(input bit write, input int hops[$], input logic [7:0] addresses[$],
+                              input logic [127:0] data[$], output logic [127:0] results[$]);
+    logic [143:0] frames[$];
+    logic [143:0] back;
+    int waited;
+
+    foreach (addresses[i])
+      frames.push_back(make_frame(write, hops[i], addresses[i], data[i], 3'(i)));
+    ring.returned.delete();
+    ring.send_frames(frames);
+    waited = 0;
+    while (ring.returned.size() < frames.size() && waited < ring.nodes + 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    check(ring.returned.size() == frames.size(), $sformatf("%0d of %0d frames came back", ring.returned.size(), frames.size()));
+
+    results.delete();
+    foreach (ring.returned[i]) begin
+      back = ring.returned[i];
+      check(back[15:0] == {addresses[i], write, 1'b1, 3'b000, 3'(i)},
+            $sformatf("frame %0d to hop %0d address %02x came back as %02x %02x", i, hops[i], addresses[i], back[7:0], back[15:8]));
+      if (write)
+        check(back[143:16] == data[i], $sformatf("write frame to hop %0d address %02x came back with its data changed", hops[i], addresses[i]));
+      results.push_back(back[143:16]);
+    end
+  endtask
+
+  task automatic sweep_read(logic [255:0] sets[5], string when);
+    int hops[$];
+    logic [7:0] addresses[$];
+    logic [127:0] data[$];
+    logic [127:0] values[$];
+
+    for (int hop = 0; hop < 5; hop++)
+      for (int address = 0; address < 256; address++)
+        if (sets[hop][address]) begin
+          hops.push_back(hop);
+          addresses.push_back(8'(address));
+          data.push_back('0);
+        end
+    access_batch(1'b0, hops, addresses, data, values);
+    foreach (values[i])
+      check(values[i] == sweep_value(hops[i], addresses[i]),
+            $sformatf("%s address %02x %s reads %0x, expected %0x", hops[i] == 0 ? "top" : $sformatf("core %0d", hops[i] - 1),
+                      addresses[i], when, values[i], sweep_value(hops[i], addresses[i])));
+  endtask
+
+  // CORE_CTRL is set for the first reads and cleared before the writes, because its bit 0 selects
+  // internal keys in the ECO revision. DESC and TOP_CTRL take no write here.
+  task automatic register_sweep(job_plan last, logic [6:0] sticky);
+    logic [255:0] reads[5];
+    logic [255:0] writes[5];
+    logic [255:0] checked[5];
+    int hops[$];
+    logic [7:0] addresses[$];
+    logic [127:0] data[$];
+    logic [127:0] results[$];
+    int match;
+
+    // Values after the job
+    sweep_top_status = 128'(sticky) | (128'(16'(jobs_ended)) << 16);
+    for (int c = 0; c < 4; c++) begin
+      match = last.outputs[c].complete();
+      if (match < 0)
+        match = 0;
+      sweep_core[c][CORE_CTRL] = 128'($test$plusargs("eco"));
+      sweep_core[c][CORE_STATUS] = {110'h0, 2'b10, 16'(last.outputs[c].expected_errors[match][WAYS-1:0])};
+      sweep_core[c][CORE_RECORDS] = 128'(last.outputs[c].expected_records[match]);
+      sweep_core[c][CORE_CONFIG] = 128'(WAYS);
+      check(sweep_core[c][CORE_RECORDS] != '0, $sformatf("register sweep after a job without records in core %0d", c));
+    end
+
+    // Addresses by node
+    reads[0] = with_neighbours(with_neighbours(with_neighbours('0, TOP_CTRL), TOP_STATUS), TOP_CONFIG);
+    writes[0] = with_neighbours(with_neighbours(with_neighbours('0, TOP_CTRL), 8'h00), 8'h3f);
+    for (int hop = 1; hop < 5; hop++) begin
+      reads[hop] = '0;
+      for (int address = 0; address <= CORE_CONFIG; address++)
+        reads[hop] = with_neighbours(reads[hop], 8'(address));
+      writes[hop] = with_neighbours('0, CORE_CTRL);
+    end
+    for (int hop = 0; hop < 5; hop++)
+      for (int address = 0; address < 256; address++)
+        if (sweep_mapped(hop, 8'(address)))
+          writes[hop][address] = 1'b0;
+
+    for (int c = 0; c < 4; c++)
+      ring.write(c + 1, CORE_CTRL, 128'h1);
+    sweep_read(reads, "after a job");
+    for (int c = 0; c < 4; c++) begin
+      ring.write(c + 1, CORE_CTRL, 128'h0);
+      sweep_core[c][CORE_CTRL] = '0;
+    end
+
+    // Writes next to registers, then every register and every written address again
+    for (int hop = 0; hop < 5; hop++)
+      for (int address = 0; address < 256; address++)
+        if (writes[hop][address]) begin
+          hops.push_back(hop);
+          addresses.push_back(8'(address));
+          data.push_back({$urandom, $urandom, $urandom, $urandom} | {1'b1, 126'h0, 1'b1});
+        end
+    access_batch(1'b1, hops, addresses, data, results);
+    checked[0] = writes[0];
+    for (int hop = 1; hop < 5; hop++)
+      checked[hop] = writes[hop] | 256'hf;
+    checked[0][TOP_STATUS] = 1'b1;
+    checked[0][TOP_CONFIG] = 1'b1;
+    sweep_read(checked, "after the writes");
   endtask
 
   // Both resets at their minimum length from a random start, then each
