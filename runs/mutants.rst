@@ -223,7 +223,7 @@ Other draws
 ~~~~~~~~~~~
 
 A third draw at the partition and two more at the top were run to see how much the figures depend on
-the draw. These survivors were not worked through, and none of them is answered.
+the draw. At first their survivors were not worked through.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,8 @@ the draw. These survivors were not worked through, and none of them is answered.
      - 17
      - 1,406 s
 
-Every one of these passes both bars. Their survivors:
+Every one of these passes both bars. Their survivors, which the sections *Third draw at the
+partition* and *The top bench's register decode and the other top draws* below work through:
 
 - ``merge_core``, seed 3: ``fill_closed`` of way 3 not set by a write, bit 21 of the record count
   stuck at 0 on the register read (a count of two million records, beyond any short run), bit 11 of
@@ -302,3 +303,304 @@ They took 1,203, 1,202, 1,482 and 1,525 s. The same four runs had also passed wi
 figures on the bench with the two new jobs alone (commits ``67ac7e0`` and ``aa9a269``). Their figures equal those of the earlier runs (setup
 +12.9 ps and +12.9 ps, hold +4.9 ps and +5.3 ps, 138.0 mW and 137.85 mW), and each run's mutant
 check kept the default draw's two survivors, at both revisions.
+
+Third draw at the partition
+---------------------------
+
+We worked the six survivors of ``--seed 3`` through against the interface note. Four show at the
+ports and are now caught by new jobs in existing runs, and the run list is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw (all modules, control logic)
+     - before
+     - after
+   * - seed 3
+     - 27, 17 (557 s)
+     - 29, 19 (449 s)
+   * - default
+     - 29, 19
+     - 29, 19 (464 s)
+   * - seed 2
+     - 27, 18
+     - 27, 18 (539 s)
+
+The default and seed 2 draws keep the survivors listed above. New checks:
+
+- 3, ``fill_closed`` of way 3 not set by a write. Bytes past a run's end must be discarded, so
+  ``+test=run_errors`` now ends with 1,280-byte runs in which one random beat follows every final
+  beat while the output is slow. The mutant writes it over the start of a record still to be sent.
+- 27, bit 11 of way 13's ``look_key_end`` stuck at 0. A second job ends every run inside a key of
+  225 to 255 bytes that starts at byte 1,900 to 1,960 and is completed by the ninth burst. The
+  mutant sends the cut record (``CORE_RECORDS 17, expected 16``).
+- 96, way 4's ``kept_needed[2]`` stuck at 1 in its bank request. A read granted in the cycle of a
+  parse marks word 2 as read for the next record, which then parses early if it starts at byte 22
+  of the next beat. ``+test=fill_bursts`` now runs each way alone with beats paced in steps of one
+  cycle, beside keys in the other tier that fall between the true and the stale prefix.
+- 97, the traveler's sentinel bit read as 0 in the tie test of node 2 of level 1, so an empty place
+  ties with a placed zero prefix while the leaves fill. ``+test=ones_prefix`` ends with first keys
+  whose zero prefixes are lowest in ways 4n+2, then in ways 4n, then in way 0.
+
+Survivors that stay, since the command's proof decided neither:
+
+- 9, bit 21 of ``CORE_RECORDS`` stuck at 0. It needs 2,097,152 records in one job, at least 8.9 ms
+  at one record every five cycles, against the 2 ms watchdog.
+- 108, way 0's parser made active at every job start. Only an absent way 0 differs, and its beats
+  are dropped, so its parser never reads or parses. This is survivor 104 of the second draw.
+
+The three runs grow from 195 to 217 us, 26 to 30 us and 20 to 29 us of simulated time, 5% over all
+twelve. ``--only bench`` passes in 11.6 s on the shared machine, where the old and new benches each
+took 10.0 s in one pass one after the other. The partition's bench also passes in both simulators,
+at eight ways and in the ECO revision, whose patch of the benches still applies without fuzz.
+
+The top bench's register decode and the other top draws
+-------------------------------------------------------
+
+Register decode
+~~~~~~~~~~~~~~~
+
+The top bench read unmapped addresses only right after reset, while every count was zero, so a
+decode that also answers at an unmapped address with a count or status could pass. A copy of the
+partition's sweep, every address of every node read twice around a write to every unmapped one,
+made ``+test=ring_reset`` take 733 us of simulated time and 80 s in Verilator, twice the time of all
+twelve runs. The top and one core alone would still add an estimated 29 s.
+
+``+test=ring_reset`` now sweeps the addresses where a decode fault can answer. A decode that ignores
+or misreads one address bit answers one bit away from a register's own address, so after the first
+job of the run the bench reads, at every node, each register and every address one bit away from it
+(28 addresses per core and 22 at the top, with ``CORE_CTRL`` set to 1 in every core). Every unmapped
+address one bit away from a register that takes writes (``CORE_CTRL``, ``TOP_CTRL`` and the first
+and last ``DESC``) then takes a write with bits 0 and 127 set, and the registers and the written
+addresses are read again (216 frames in all). ``DESC``, ``TOP_CTRL`` and ``CORE_CTRL`` take no write
+in this pass. The frames go back to back, and the run's next jobs check the stream. All four cores
+are swept, because each core is its own instance in the mutant draws.
+
+We built the bench with Verilator as the sign-off command does, on two scratch copies of the RTL.
+In the first, ``CORE_RECORDS`` also answers at 0x82 in ``core_regs.sv``, and the run fails::
+
+   BENCH FAIL at 43614000 ps: core 0 address 82 after a job reads 26, expected 0
+   BENCH FAIL at 43614000 ps: core 1 address 82 after a job reads 36, expected 0
+   BENCH FAIL at 43614000 ps: core 2 address 82 after a job reads 60, expected 0
+   BENCH FAIL at 43614000 ps: core 3 address 82 after a job reads 2f, expected 0
+
+In the second, ``TOP_STATUS`` also answers at 0xC1 in ``top_regs.sv``::
+
+   BENCH FAIL at 43614000 ps: top address c1 after a job reads 10004, expected 0
+
+On the real RTL the run passes.
+
+Survivors of the seed 2 and seed 3 draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor was checked against the interface note. The numbers are those of the draws'
+``mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw and mutant
+     - change
+     - answer
+   * - seed 2, 0
+     - ``port_closed[0]`` of core 2's fill unit stuck at 0
+     - stays, see below
+   * - seed 2, 2
+     - bit 14 of ``parse_key_end`` inverted in the subtract of ``parse_key_whole``, core 1 way 7
+     - open, see below
+   * - seed 2, 8
+     - bit 29 of ``last_keep`` of staging buffer 2 stuck at 0
+     - caught by a new job in ``+test=ring_reset``
+   * - seed 2, 26
+     - bit 2 of the byte count of landing slot 13 of core 2 stuck at 1
+     - open, see below
+   * - seed 2, 99
+     - the top's status crossing request not cleared by the destination reset
+     - caught by new reads in ``+test=core_reset``
+   * - seed 2, 105
+     - ``kept_active`` set instead of cleared after a cut lookahead, core 2 way 0
+     - stays, see below
+   * - seed 3, 11
+     - bit 35 of the held word of core 2's status crossing stuck at 0
+     - stays, see below
+   * - seed 3, 16
+     - bit 7 of the address stuck at 0 in core 1's decode of ``CORE_RECORDS``
+     - stays, see below
+   * - seed 3, 90
+     - the top's status crossing request inverted
+     - open, see below
+   * - seed 3, 96
+     - clock-gate enable of landing slot 10 of core 1 without its reset term
+     - stays, see below
+   * - seed 3, 103
+     - ``write_fault`` of core 2 way 8 taken for every way of its tier
+     - caught by a new job in ``+test=run_errors``
+
+New checks:
+
+- Seed 2, 8. The bit matters only when a core's last beat carries 30 bytes or more, and no listed
+  job had given core 2 such a beat. ``+test=ring_reset`` now ends with a job in which one more
+  record pads every core's output to whole beats, so every last beat must have all 32 keep bits set.
+  The mutant fails with ``last beat of core 2 has TKEEP dfffffff``.
+- Seed 2, 99. A request left set by the reset delivers the word held from before ``rst_n`` once
+  the ring side leaves reset. ``+test=core_reset`` read ``TOP_STATUS`` at 4 to 6 ring cycles after
+  the pin rises. It now also reads it at 3 and at 7 to 12, and the mutant fails at 7 and 8 with the
+  job count and ``DONE`` of the job before the reset::
+
+     BENCH FAIL at 42735000 ps: TOP_STATUS read 7 ring cycles after rst_n rose is 10004, not the state after reset
+     BENCH FAIL at 43495000 ps: TOP_STATUS read 8 ring cycles after rst_n rose is 10004, not the state after reset
+
+- Seed 3, 103. A parser that takes another way's error beat ends its own run early, but only while
+  its own run is still being fetched. ``+test=run_errors`` now ends with a job of 64 runs of 1.1 KB
+  or more without prefix ties, in which one way of each tier of every core fails at its first beat,
+  a different way in each core. The mutant first sends a
+  different stream byte in core 2 and then fails with ``core 2 CORE_STATUS 20504, expected errors
+  0404 and DONE``.
+
+Arguments for the survivors that stay:
+
+- Seed 2, 0. The flag stops refill requests between a run's final or error beat at the port and
+  its write to the bank, after which ``fill_closed`` stops them. A request in that window is either
+  for a fully fetched run, which the top drops, or, after an error beat, a read whose beats arrive
+  after the way has ended and are discarded. The note does not fix the reads that follow an error
+  response.
+- Seed 2, 105. After a cut lookahead the way has ended and its next parse start lies past the
+  known end, so no kept word is needed and at most one bank read of the last word is made, which
+  the interface leaves free in time. The single later load of the ended way fires one parse, which
+  sets the same ended state and error bit and clears ``kept_active``, while the head takes the
+  lookahead fields from before that parse.
+- Seed 3, 11. The bit is bit 17 of the record count, which only a job of 131,072 records in one core
+  reaches. At about 200 records per 1,000 cycles that is 560 us of simulated time, about a minute
+  in the simulator for this one job. This is the argument of the partition's seed 3 survivor.
+- Seed 3, 16. The sweep reads 0x82 in every core, but it does not catch this mutant. The draw's
+  netlist splits the read multiplexer of ``CORE_RECORDS`` by bits, and the mutated compare selects
+  only bits 31 to 18 of the count, so the alias shows only with 262,144 records or more in core 1.
+  This is then the argument of survivor 11. The scratch copy above, in which the whole register
+  answers at 0x82, fails.
+- Seed 3, 96. A slot's fields are read only while the slot is in a tier's order queue, and a slot
+  enters the queue only with a beat that loads it. The write-stage registers that sample the fields
+  in every cycle are used only with ``write_valid`` or ``write_error``, which come from a queued
+  slot.
+
+Open survivors, which a port can show but no listed run shows yet:
+
+- Seed 2, 2. The inverted bit moves the key end 16 KB down in the check, so a record whose key ends
+  16 to 32 KB into a run still being fetched is taken as whole before its key bytes are written. The
+  order changes only if that record ties on its 8-byte prefix with another way's head while the
+  resolver reads the unwritten bytes. No directed job for this was written.
+- Seed 2, 26. The count is used only for a final beat, whose byte count with bit 2 clear then ends
+  the run 4 bytes late, and slot 13 holds a beat only while 13 slots are taken. A trial set of jobs,
+  each core alone with runs of one burst and a final beat, did not catch it and cost 30 us of
+  simulated time, so it was not kept.
+- Seed 3, 90. With the output of the request register inverted the crossing starts from the other
+  phase after each reset. The reads from 3 to 12 ring cycles after ``rst_n`` rises pass with the
+  mutant, and the case was not worked out further.
+
+Results
+~~~~~~~
+
+Every run and check that was listed before stays as it was. The new work adds the sweep and the
+full-beat job to ``+test=ring_reset`` (39 us to 90 us of simulated time), the error-beat job to
+``+test=run_errors`` (28 us to 49 us) and seven reads to ``+test=core_reset`` (41 us to 47 us).
+The run list and ``+test=workload`` are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``neuse_mrg`` draw
+     - before
+     - after
+     - run before, after
+   * - default, all modules (30)
+     - 27
+     - 27
+     - 1,276 s, 1,649 s
+   * - default, control logic (20)
+     - 18
+     - 18
+     -
+   * - seed 2, all modules (30)
+     - 26
+     - 27
+     - 1,367 s, 1,216 s
+   * - seed 2, control logic (20)
+     - 18
+     - 19
+     -
+   * - seed 3, all modules (30)
+     - 28
+     - 28
+     - 1,524 s, 1,383 s
+   * - seed 3, control logic (20)
+     - 17
+     - 18
+     -
+
+Hung runs count as caught. The before figures of seeds 2 and 3 come from runs repeated on the bench
+as it was, and their survivors are those listed above. The default draw's before figures are those
+of the second pass, and after the change the default draw keeps the five survivors listed there.
+
+``signoff run signoff/neuse_mrg.toml --only bench -j 2`` passes on the changed bench, and the
+command notes that the runs took 46 s together, against 40.6 s before and the 40 s it asks for. The
+workload still gives 802 records per kcycle.
+
+The commands were ``signoff run signoff/neuse_mrg.toml --only mutants --seed N -j 4`` for seeds 2
+and 3 (``-j 3`` for the default draw after the change) and ``signoff run signoff/neuse_mrg.toml
+--only bench -j 2``, each into its own ``--out`` folder outside the checkout.
+
+Not checked
+~~~~~~~~~~~
+
+- On the benches of both sections (commit ``5319a2e``), ``make bench`` passes in both simulators,
+  ``make bench-ways8`` passes its 25 runs at eight ways, and ``make bench-eco`` passes all runs of the
+  ECO revision, whose patch of the benches still applies at offsets. ``make test-bench-eco-unknown``
+  still fails as it must.
+- The cores' status copies are still read at 4 to 6 ring cycles after ``rst_n`` rises. Reads from 3
+  to 12 for every core would add 28 steps, about 3 s.
+
+Sign-off on the benches of the third draws
+------------------------------------------
+
+The partition's whole and release runs of both revisions were repeated on its new jobs, on the
+layouts of route-06 and its ECO stage, each with ``-j 7``. The base runs read commit ``8e1bfdb`` and
+the ECO runs ``5319a2e``, whose partition bench is the same::
+
+   SIGNOFF PASS merge_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS merge_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
+   SIGNOFF PASS merge_core_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS merge_core_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults  (--release)
+
+They took 2,009, 1,890, 2,517 and 2,847 s, with up to 11 GB resident. Their figures equal those of
+the earlier runs (setup +12.9 ps, hold +4.9 ps and +5.3 ps, 138.0 mW and 137.85 mW, 100% of lines
+and 99.5% of branches), and each mutant check kept the default draw's two survivors (``look_valid``
+and ``tie_wait``).
+
+The tops' layouts and everything else their whole runs read are unchanged, so only the function
+checks were repeated on the new top bench, as ``signoff run signoff/NAME.toml --only function -j 7``
+at ``5319a2e``, each into its own ``--out`` folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - design, bench, coverage, gatesim, mutants
+     - lines, branches
+     - mutants (all, control)
+     - bench runs together
+     - run
+   * - ``neuse_mrg``
+     - all pass
+     - 99.8%, 99.4%
+     - 27, 18
+     - 42 s
+     - 1,870 s
+   * - ``neuse_mrg_eco``
+     - all pass
+     - 99.9%, 99.4%
+     - 27, 18
+     - 47 s
+     - 3,505 s
+
+Both end in SIGNOFF PARTIAL, as a run with ``--only`` must, and both keep the five survivors of the
+sign-off draw listed above. The command notes at both that the bench runs take over 40 s. A release
+run takes every check, so the tops' release runs could not be limited in this way.
