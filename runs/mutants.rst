@@ -603,4 +603,11 @@ at ``5319a2e``, each into its own ``--out`` folder:
 
 Both end in SIGNOFF PARTIAL, as a run with ``--only`` must, and both keep the five survivors of the
 sign-off draw listed above. The command notes at both that the bench runs take over 40 s. A release
-run takes every check, so the tops' release runs could not be limited in this way.
+run takes every check, so the tops' release runs could not be limited in this way. The ECO top's
+release run was repeated whole at ``5319a2e`` with ``-j 12`` (4,075 s, 19 GB resident)::
+
+   FAIL  ir           0 of 2 items passed, 3148 s
+   SIGNOFF FAIL neuse_mrg_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+Its drop reads 4.727% and 4.561% at the same node of ``u_core2`` as before (the tool: rows in
+``signoff/pending``), with setup +5.5 ps and hold +9.9 ps. The base top's release run was not repeated.

@@ -56,8 +56,8 @@ only, so timing and power are estimates.
 | clock slew at TT | at most 60 ps | partition 49.2 ps; the top passes | sign-off |
 | static IR drop | 1.2% partition, 0.8% top | partition 0.75% (VDD) and 0.65% (VSS); top 0.698% (VDD) and 0.642% (VSS) with each partition's current over its supply pins; the command's one-node model reads 4.73% (listed, tool) | sign-off, `make top-ir` on top-close-06 |
 | scan | eight clk chains and one ring_clk chain per partition, nine at top | all chains whole; every chain shifts a pattern through at both levels; the top's chains pass cores 0 to 3 and then the top's own flops | `make scan-sim-core`, `make scan-sim-top` |
-| coverage | 90% of lines and branches | both levels pass the bar | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20; in a second draw (seed 2) 27 of 30 and 18 of 20 after two new bench jobs, 25 of 30 before; the top passes both bars in three draws | sign-off, `runs/mutants.rst` |
+| coverage | 90% of lines and branches | partition 100% of lines and 99.5% of branches; top 99.8% and 99.4% | sign-off of route-06; the top's function checks at `5319a2e` |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20, and 27/18 and 29/19 in the draws of seeds 2 and 3; top 27 of 30 and 18 of 20, and 27/19 and 28/18 in seeds 2 and 3 | sign-off, `runs/mutants.rst` |
 
 ## RTL freeze
 
@@ -153,12 +153,15 @@ Open (each with its figure in `signoff/pending`):
 - The ECO top's static drop in the command (4.73% and 4.56%), for the
   same reason as at the base top; `make top-ir-eco` stands in and passes.
 - Mutants that survive without the command's proof: two at the partition
-  and five at the top in the sign-off draw, five more in the partition's
-  second draw, and those of three further draws that were not worked
-  through (`runs/mutants.rst`). The top's bench reads unmapped core
-  addresses only right after reset, so an alias of `CORE_RECORDS` there
-  would not show; the partition bench now reads every address after a
-  job.
+  and five at the top in the sign-off draw, and in the other draws five
+  (seed 2) and two (seed 3) at the partition and eight at the top. Three
+  of the top's, in the draws of seeds 2 and 3, could show at a port but no
+  run catches them yet (`runs/mutants.rst`).
+- The top bench reads each register and every address one bit away from
+  it after a job, at every node, but not every address, which took 80 s of
+  simulation. Its twelve runs take 42 to 46 s together, above the 40 s
+  that the command asks for, so its gate-level and mutant checks run
+  slower.
 
 ## Release 1.0
 
@@ -171,7 +174,9 @@ before the ECO top's verdict, the release runs and the tests of the
 change's review rows E5 and E8, `d8ae25f` the same layouts and
 verdicts before the run of `make signoff` from a clean checkout,
 `3685c1e` the same before the partition bench's new jobs and its
-register sweep, and `c864231` the same before the register sweep.
+register sweep, `c864231` the same before the register sweep, and
+`1a1fc67` the same before the benches' jobs for the survivors of the
+further mutant draws and the top bench's register sweep.
 
 | level | base revision | ECO revision |
 |---|---|---|
@@ -189,12 +194,18 @@ checks passed, the record check included), each run's figures equal to
 those of the runs the table names, and every own check of the target
 passing (`runs/reproduction.rst`).
 
-Since `d8ae25f` only the partition bench, the run records and the
-documents have changed. The partitions' runs of the table were repeated
-on the changed bench at `5921985` (whole and release runs of both
-revisions), on the same layouts: all four end in SIGNOFF PASS with the
-figures that the table of targets gives (`runs/mutants.rst`). The tops' runs of the table stand,
-since nothing that they read has changed. The four drop rows were tried
+Since `d8ae25f` only the benches, the run records and the documents
+have changed. The partitions' runs of the table were repeated on the
+latest partition bench (whole and release runs of both revisions, at
+`8e1bfdb` and `5319a2e`), on the same layouts: all four end in SIGNOFF
+PASS with the figures of the table of targets. The tops read nothing
+else that changed, so on the new top bench their function checks
+(design, bench, coverage, gatesim and mutants) were repeated at `5319a2e`
+and pass at both revisions (`runs/mutants.rst`). A release run takes
+every check, so the ECO top's was repeated whole at `5319a2e` (1 h 8 min
+at `-j 12`): SIGNOFF FAIL on the drop alone with 30 checks passed, as in
+the table, with setup +5.5 ps, hold +9.9 ps and 4.727% in the command's
+drop model. The base top's release run was not repeated. The four drop rows were tried
 again at both tops with the command's version 1.6d and gave the same
 figures (`runs/top-ir.rst`).
 
