@@ -74,8 +74,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
-# Both resets are asynchronous at the pins, and each reaches only the first stage of the two-flop
-# synchronizer of its own clock domain, here and in each core. One clk period bounds the wire to
-# that stage or to the core's pin, and hold is meaningless for a pin with no clock.
+# Both resets are asynchronous at the pins. Each reaches the first stage of the two-flop synchronizer
+# of its own clock domain, here and in each core, and rst_n also gates m_axi_arvalid and m_axis_tvalid,
+# which AXI wants low while it is low. One clk period bounds the wire to that stage or to the core's
+# pin. To the two valid outputs it bounds the pin's fall to the port, less the port's output budget,
+# so both are low within one cycle of the fall; the pin's rise reaches neither port, since the
+# registers behind the gates are cleared by then. Hold is meaningless for a pin with no clock.
 set_max_delay -ignore_clock_latency 851 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

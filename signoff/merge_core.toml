@@ -24,8 +24,9 @@ sdc = ["constraints/merge_core.shift.sdc"]
 
 # PORT BUDGETS
 # The partition's budgets are its own: 380 ps each way on clk for the top's side of every path
-# between the levels, and the ring's 4.5 ns each way as at the top. The scan ports take the budget
-# of their clock's interface in functional mode and 4.5 ns each way while they shift.
+# between the levels but fill_ready, whose top side is 560 ps, and the ring's 4.5 ns each way as at
+# the top. The scan ports take the budget of their clock's interface in functional mode and 4.5 ns
+# each way while they shift.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -35,6 +36,12 @@ load_ff = 5
 name = "fill_*"
 input_ns = [0.02, 0.38]
 output_ns = [0.0, 0.38]
+
+# The top uses fill_ready at once to shift its whole beat queue, after up to 250 um of wire over an
+# upper partition, so the top's side of it is 560 ps.
+[[timing.port]]
+name = "fill_ready"
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "refill_*"

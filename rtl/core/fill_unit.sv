@@ -209,8 +209,13 @@ module fill_unit
     assign engine_slot[t] = order[t][order_head[t]];
     assign engine_way[t] = slot_way[engine_slot[t]];
     assign way_in_range = int'(engine_way[t]) < WAYS;
-    // The way is checked at a beat's first word only, since the final beat closes it as it starts.
-    assign engine_closed[t] = (engine_word[t] == 2'd0) && (!way_in_range || way_closed[engine_way[t]]);
+    // The way is checked at a beat's first word only, since the final beat closes it as it starts. An
+    // error beat closes it in the next cycle already, through the write stage's copy of the error, one
+    // cycle before fill_closed shows it, so the way's next beat in the queue is dropped and not written
+    // at the error beat's place.
+    assign engine_closed[t] = (engine_word[t] == 2'd0)
+                              && (!way_in_range || way_closed[engine_way[t]]
+                                  || (write_error[t] && write_way[t] == engine_way[t]));
     assign engine_error[t] = engine_busy[t] && !engine_closed[t] && slot_error[engine_slot[t]];
     assign engine_write[t] = engine_busy[t] && !engine_closed[t] && !slot_error[engine_slot[t]];
     assign engine_done[t] = (engine_busy[t] && engine_closed[t]) || engine_error[t]

@@ -73,6 +73,17 @@ module neuse_mrg
   assign checks_on = rst_n && !reset;
   assign ring_checks_on = ring_rst_n && !ring_reset;
 
+  // VALID OUTPUTS IN RESET
+  // rst_n is ARESETn of the read manager and of the stream, which must hold ARVALID and TVALID low for
+  // as long as it is low. The registers behind them clear only when the synchronized reset arrives,
+  // three clk edges after the pin falls, so the pin itself gates both outputs. When the pin rises,
+  // the registers have been cleared and stay so for three more edges, so the rise never reaches a port.
+  logic arvalid_held;
+  logic tvalid_held;
+
+  assign m_axi_arvalid = arvalid_held && rst_n;
+  assign m_axis_tvalid = tvalid_held && rst_n;
+
   // CROSSING RESETS
   sync_cell u_ring_reset_to_clk (
     .clk(clk),
@@ -244,7 +255,7 @@ module neuse_mrg
     .desc_addr(fetch_addr),
     .desc_wdata(fetch_wdata),
     .desc_rdata(fetch_rdata),
-    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arvalid(arvalid_held),
     .m_axi_arready(m_axi_arready),
     .m_axi_araddr(m_axi_araddr),
     .m_axi_arid(m_axi_arid),
@@ -318,7 +329,7 @@ module neuse_mrg
     .last_keep(last_keep),
     .pop(pop),
     .core_sent(core_sent),
-    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tvalid(tvalid_held),
     .m_axis_tready(m_axis_tready),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tkeep(m_axis_tkeep),
