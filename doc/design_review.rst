@@ -41,7 +41,10 @@ First review
        9, the fill port has no ready, and the 11th beat has no slot.
      - serious
      - ``fill_ready``, landing storage for two bursts, one write bus per
-       tier, and RREADY low only while the addressed core is full.
+       tier, and RREADY low while the fill distributor's beat queue is
+       full, which happens while the core of the beat at its head has no
+       free landing slot, so a beat for another core waits too. Out of
+       reset it is never low for more than 8 cycles in a row.
      - ``neuse_mrg_tb +test=fill_bursts`` and ``+test=random_merge``, back-to-back bursts to one core and
        responses reordered across IDs, every byte checked
    * - R3
@@ -347,10 +350,11 @@ exists yet, the column says which test is needed.
      - A write while a start is pending acts "if it reaches the core before
        that job starts", which cannot be seen at the top's ports.
      - minor
-     - The interface section now has a table of the two meetings, with the
-       order free for a pending start and for a ``job_start`` on the first
-       to third ``clk`` edge after the write, and states that every job
-       runs wholly in one mode.
+     - The interface section has a table of the two meetings. A pending
+       job takes the value that the bit holds when the running job ends,
+       and a write near that end reaches the pending job or the next one.
+       For a ``job_start`` on the first to third ``clk`` edge after the
+       write the order is free. Every job runs wholly in one mode.
      - ``merge_core_tb +test=internal_control`` (``job_start`` on the
        second to sixth edge after the write, either mode but whole before
        the fourth) and ``neuse_mrg_tb +test=internal_keys`` (a write while

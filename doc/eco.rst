@@ -305,7 +305,9 @@ Writes, resets and the running job
    * - write while a start is pending
      - new value at once
      - keeps its mode
-     - the pending job or the one after it takes the new value
+     - the pending job takes the value that the bit holds when the running
+       job ends. Because that end is not seen at the ports, a write near
+       it reaches the pending job or the next one.
    * - both resets
      - cleared
      - abandoned
@@ -314,10 +316,8 @@ Writes, resets and the running job
 A pending start is held in ``clk`` state at the top and survives
 ``ring_rst_n``, but the bit it will take is cleared. The pending job
 starts when the running job is done, which includes the landing slots
-being empty, so that moment cannot be seen at the top's ports. A write
-made while a start is pending therefore reaches the pending job or the
-next one, and the order is free. The capture flop loads once per job in
-either case, so every job runs wholly in one mode.
+being empty. The capture flop loads once per job, so every job runs
+wholly in one mode.
 
 A ring write to ``CORE_CTRL`` while ``rst_n`` is low is taken, since the
 register is on the ring side. The capture flop is on ``clk`` and cleared

@@ -155,13 +155,20 @@ reset's minimum length is given in the interface note. ``rst_n`` is also
 the ARESETn of both AXI interfaces, so the fabric bridge must be reset
 with it.
 
+``rst_n`` reaches ``m_axi_arvalid`` and ``m_axis_tvalid`` through a gate,
+so both are low from the moment it falls. Everywhere else it ends at the
+first stage of a synchronizer. The top's constraints bound the path from
+the pin to these two ports by one ``clk`` period less the port's output
+budget.
+
 The port budgets at the top are 340 ps of input delay and 380 ps of
 output delay on the AXI4 read interface, 400 ps on TDATA and the stream's
 outputs, 340 ps on TREADY, and 4.5 ns each way on the ring, with a minimum
 of 0 on every input and output. Between the levels, each ``clk`` port of
 a partition gives the top 380 ps and the partition 446 ps, except
-``fill_ready``, which gives the top 560 ps and the partition 266 ps, and
-the partition's inputs have a minimum input delay of 20 ps.
+``fill_ready``, which gives the top 560 ps and the partition 266 ps. The
+partition's figures are what remains after the 25 ps of setup
+uncertainty. The partition's inputs have a minimum input delay of 20 ps.
 
 A partition's current enters the top's grid at every via where the top's
 M6 straps cross the partition's 45 M5 supply stripes of each net. The north-edge

@@ -50,17 +50,24 @@ Each record of the run is then handled as follows, in run order.
      - not sent, run ends, error bit set
    * - header and key whole, value cut short
      - sent with every missing value byte as 0x00, run ends after it, error bit set
-   * - run ends exactly after a whole record
+   * - descriptor length ends the run exactly after a whole record
      - run ends, no error
 
-The last rule keeps the output stream parseable when a long record is
-already being sent as its value arrives. A run that ends early stops
-taking part in the merge; the other runs of its core go on. Data that
-arrives for a run after its end is discarded.
+The last row is for the descriptor length alone. An error response
+always sets the run's error bit, also where its beat begins at a record
+boundary. The rule for a cut value keeps the output stream parseable
+when a long record is already being sent as its value arrives.
+
+A run that ends early stops taking part in the merge, and the other runs
+of its core go on. Data that arrives for a run after its end is
+discarded. Beats of a run after its first error beat, of the same burst
+or of a later burst already in flight, are read and dropped. They are
+never written and never move the run's end.
 
 A run whose descriptor is not valid, or whose length is 0, is absent. A
-valid descriptor of a run ``r >= 4 * WAYS`` is ignored and sets the
-descriptor error bit in ``TOP_STATUS``.
+descriptor beyond run ``4 * WAYS - 1`` with its valid bit set and a
+length other than 0 is ignored and sets ``DESC_ERROR`` in ``TOP_STATUS``
+when its job starts.
 
 Output format
 ~~~~~~~~~~~~~
@@ -117,7 +124,7 @@ Only the read channels exist. All signals are on ``clk``.
    * - ``m_axi_arvalid``
      - out
      - 1
-     - address valid
+     - address valid, gated by ``rst_n``
    * - ``m_axi_arready``
      - in
      - 1
@@ -169,9 +176,12 @@ Only the read channels exist. All signals are on ``clk``.
 
 A burst never crosses a 256-byte boundary. Bursts of one ID are returned
 in request order, as AXI requires. Bursts of different IDs may come back
-in any order and interleaved beat by beat. ``m_axi_rready`` is low only
-while the core that the beat's ID addresses has no free landing slot, or
-while the level is in reset.
+in any order and interleaved beat by beat.
+
+``m_axi_rready`` is low while the fill distributor's beat queue is full,
+which happens while the core of the beat at its head has no free landing
+slot, so a beat for another core waits too, and while the level is in
+reset. Out of reset it is never low for more than 8 cycles in a row.
 
 AXI4-Stream of merged records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,7 +196,7 @@ AXI4-Stream of merged records
    * - ``m_axis_tvalid``
      - out
      - 1
-     - beat valid
+     - beat valid, gated by ``rst_n``
    * - ``m_axis_tready``
      - in
      - 1
@@ -281,8 +291,9 @@ The ring is a chain of nodes on ``ring_clk``. At the top it runs from
 byte takes 5 cycles from ``ring_in`` to ``ring_out``.
 
 A frame is 18 bytes with valid high in 18 consecutive cycles. A cycle with
-valid low ends any partial frame, which every node then drops. Frames may
-follow each other with no gap.
+valid low ends any partial frame. A node passes the bytes of a partial
+frame on as it would those of a whole frame, and acts on no register.
+Frames may follow each other with no gap.
 
 .. list-table::
    :header-rows: 1
@@ -395,11 +406,18 @@ While a start is pending, the idle memory belongs to the next job: a
 while a job runs with no start pending is taken, since it goes to the idle
 memory.
 
-A job is done when every core has sent its last beat on the stream, every
-read that was issued has returned, and every landing slot is empty. Only
-then are the job's valid bits cleared and a pending start taken.
+Every refill request that a core has made is read, also for a run that
+has since ended, unless the run is fully fetched. The job is done within
+8 ``clk`` cycles after every core has sent its last beat on the stream,
+every such read has returned and every landing slot is empty. Only then
+are the job's valid bits cleared and a pending start taken.
 
-Writing ``CLEAR`` clears the sticky bits of ``TOP_STATUS``.
+Writing ``CLEAR`` clears the sticky bits of ``TOP_STATUS``. A write with
+both ``START`` and ``CLEAR`` set acts as ``CLEAR`` and then ``START``, so
+a rejected start leaves ``START_REJECTED`` set.
+
+A ring write of ``DESC``, ``START`` or ``CLEAR`` acts on the ``clk`` side
+within 4 ring cycles after the frame's last byte reaches the top's node.
 
 TOP_STATUS
 ~~~~~~~~~~
@@ -427,16 +445,17 @@ TOP_STATUS
      - sticky
    * - 5
      - ``DESC_ERROR``
-     - sticky: a started job had a valid descriptor beyond run ``4 * WAYS - 1``
+     - sticky: a started job had a descriptor beyond run ``4 * WAYS - 1`` with its valid bit set and a length other than 0
    * - 6
      - ``DROPPED``
-     - sticky: a ring write to ``DESC`` or ``START`` came while the ``clk`` side was in reset, and was discarded
+     - sticky: a ring write to ``DESC`` or ``START`` came while the ``clk`` side was in reset, and was discarded. ``CLEAR`` clears it at once, also while ``rst_n`` is low, and ``ring_rst_n`` clears it.
    * - 31:16
      - ``JOBS``
      - jobs ended since ``rst_n``, modulo 65536
 
-``TOP_STATUS`` is a copy of ``clk`` state held on the ring side. It
-follows a change within 8 ring cycles.
+Apart from ``DROPPED``, which is ring state, ``TOP_STATUS`` is a copy of
+``clk`` state held on the ring side. It follows a change within 8 ring
+cycles.
 
 Core registers (hop 1 to 4)
 ---------------------------
@@ -469,7 +488,8 @@ Bit 0 of ``CORE_CTRL`` is kept for a later compare mode. Control bits are
 captured on ``clk`` when a job starts, so a write during a job acts from
 the next job. The run error bits and ``CORE_RECORDS`` are cleared when a
 job starts. ``DONE`` is set when the core has sent its last beat and is
-cleared when a job starts. Like ``TOP_STATUS``, these are copies on the
+cleared when a job starts. ``BUSY`` is set when a job starts and is
+cleared when ``DONE`` is set. Like ``TOP_STATUS``, these are copies on the
 ring side that follow within 8 ring cycles.
 
 Partition ports
@@ -610,9 +630,14 @@ fixed as follows, or the order is free as stated.
    * - refill request and a fill beat of one way
      - independent; the request is queued, and the read it makes returns after the beats already in flight
    * - ring write of ``DESC`` or ``START`` while ``rst_n`` is low
-     - discarded, ``DROPPED`` set
+     - discarded, ``DROPPED`` set. A write whose last byte reaches the
+       top's node within 4 ring cycles after ``rst_n`` falls or rises may
+       be taken or discarded with ``DROPPED``.
    * - ring access while ``ring_rst_n`` is low
-     - ignored; no byte leaves ``ring_out``
+     - a level enters the reset on the third rising ``ring_clk`` edge
+       after the pin falls, and from then on ring bytes are ignored and
+       none leaves ``ring_out``. Before that edge its nodes forward and
+       serve bytes as usual.
    * - ring write to a register whose crossing to ``clk`` is in flight when either reset falls
      - either applied whole or discarded, never in part; the order is free
 
@@ -620,12 +645,21 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and are synchronized inside each
-level by two flops, so every register resets synchronously. A level comes
-out of a reset on the third rising edge of the reset's own clock after
-the pin rises. A transfer offered before then is not taken: ``fill_ready``,
-``out_valid``, ``refill_valid``, ``m_axi_arvalid``, ``m_axi_rready`` and
-``m_axis_tvalid`` stay low, and ring bytes are ignored. A transfer in the
-first cycle after that is taken normally.
+level by two flops, so every register resets synchronously. A level
+enters a reset on the third rising edge of the reset's own clock after
+the pin falls, and comes out of it on the third rising edge after the pin
+rises. In between, no port takes a transfer from the logic in reset.
+Under ``rst_n``, ``fill_ready``, ``out_valid``, ``refill_valid``,
+``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` stay low. Under
+``ring_rst_n``, ring bytes are ignored and none leaves ``ring_out``. A
+transfer in the first cycle after the level comes out of reset is taken
+normally.
+
+The AXI valid outputs are the exception at the fall. ``m_axi_arvalid``
+and ``m_axis_tvalid`` are low whenever ``rst_n`` is low, from the moment
+it falls, as AXI requires (AXI4, section A3.1.2, and AXI4-Stream, section
+2.7.2), because ``rst_n`` gates both outputs directly. Every other output
+follows the synchronized reset, three ``clk`` edges after the pin.
 
 ``rst_n`` alone resets every ``clk`` register: the job in progress is
 abandoned, every landing slot, staging buffer and queue is emptied, all
@@ -634,12 +668,20 @@ return to idle. Because ``rst_n`` is also the ARESETn of both AXI
 interfaces, the far side drops its outstanding bursts and its stream
 state, so nothing of the old job arrives after the reset. Descriptor
 memory contents other than the valid bits are kept. The ring side keeps
-its registers, shows ``TOP_STATUS`` and core status as after reset, and
-discards writes to ``DESC`` and ``START`` while it sees the reset.
+its registers, shows ``CORE_STATUS``, ``CORE_RECORDS`` and every bit of
+``TOP_STATUS`` but ``DROPPED`` as after reset, and discards writes to
+``DESC`` and ``START`` while it sees the reset.
 
 ``ring_rst_n`` alone resets the ring nodes and every ``ring_clk`` register.
-Frames in flight are lost. A job in progress runs on unchanged, because
-its control bits were captured at its start.
+Frames in flight are lost. It clears ``DROPPED`` and the ring-side copies
+of ``TOP_STATUS``, ``CORE_STATUS`` and ``CORE_RECORDS``, which read 0
+until at most 12 ring cycles after its release. A job in progress runs on
+unchanged, because its control bits were captured at its start.
+
+After ``ring_rst_n`` rises, a frame may start only once ``ring_in_valid``
+has been low in a cycle at or after the third ``ring_clk`` edge. Bytes
+that continue a frame begun earlier, and frames that follow them with no
+idle cycle, are ignored.
 
 Every crossing between the two clocks is reset from both sides: each
 side's registers of a handshake are cleared by its own domain's reset and
@@ -663,7 +705,9 @@ both resets:
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (80 ns)
 
-Both clocks must run during a reset.
+Both clocks must run during a reset. Either clock may run slower than its
+nominal period, as long as ``ring_clk`` stays the slower clock. The
+minimum lengths then count cycles of the actual ``ring_clk``.
 
 Throughput figure
 -----------------
@@ -737,8 +781,9 @@ A write and a job start meet on the bit as follows.
        after the write's ``ring_clk`` edge takes the old or the new
        value; the order is free, and the job keeps that value throughout
    * - ``CORE_CTRL`` write completed while a start is pending at the top
-     - the pending job or the one after it takes the new value; the order
-       is free
+     - the pending job takes the value that the bit holds when the running
+       job ends. Because that end is not seen at the ports, a write near
+       it reaches the pending job or the next one.
 
 Internal-key order
 ~~~~~~~~~~~~~~~~~~

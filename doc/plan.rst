@@ -214,10 +214,13 @@ Shared top
   ARID the core and way. A run never has more reads outstanding than free
   quarters. It records which burst holds a run's last byte, for the
   distributor.
-- Fill distributor. Registers the R channel, steers each beat by RID to its
-  core with its error flag, and marks a run's final beat with its count of
-  valid bytes. RREADY falls only while the addressed core has no free
-  landing slot.
+- Fill distributor. Registers the R channel into a three-beat queue,
+  steers each beat by RID to its core with its error flag, and marks a
+  run's final beat with its count of valid bytes. RREADY is low while the
+  queue is full, which happens while the core of the beat at its head has
+  no free landing slot, so a beat for another core waits too, and while
+  the level is in reset. Out of reset it is never low for more than 8
+  cycles in a row.
 - Output staging. One ``fakeram7_256x256`` behind ``stage_ram`` per core,
   8 KB each, with a small skid buffer because the memory is single-port.
 - Output arbiter. Round-robin over packets of up to eight beats. TID
@@ -494,11 +497,13 @@ asynchronous reset. A level leaves reset on the third rising edge of the
 reset's own clock after the pin rises.
 
 ``rst_n`` is also ARESETn of both AXI interfaces, so the far side drops its
-outstanding bursts and its stream state with ours. No port accepts a
-transfer while the logic behind it is in reset. Each side of a handshake
-between the clocks is cleared by its own domain's reset and by the other
-domain's reset seen through a synchronizer. What each reset alone does
-is given in the interface note, section Resets.
+outstanding bursts and its stream state with ours. The pin also gates
+ARVALID and TVALID directly, so both are low from the moment it falls, as
+AXI requires, while every other output follows the synchronized reset.
+No port accepts a transfer while the logic behind it is in reset. Each
+side of a handshake between the clocks is cleared by its own domain's
+reset and by the other domain's reset seen through a synchronizer. What
+each reset alone does is given in the interface note, section Resets.
 
 A reset must be held long enough for three things, which we add rather
 than overlap:
@@ -883,7 +888,9 @@ and scan take 41 pins on the west edge at both levels.
 Timing budgets
 --------------
 
-Budgets count from the mean clock arrival at the level's registers.
+Budgets count from the mean clock arrival at the level's registers. The
+inside figure is what the period leaves after the outside budget and the
+25 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -895,31 +902,35 @@ Budgets count from the mean clock arrival at the level's registers.
    * - top
      - AXI4 read inputs
      - 340 ps
-     - 511 ps
+     - 486 ps
    * - top
      - AXI4 read outputs
      - 380 ps
-     - 471 ps
+     - 446 ps
    * - top
      - stream data outputs
      - 400 ps
-     - 451 ps
+     - 426 ps
    * - top
      - stream ready input
      - 340 ps
-     - 511 ps
+     - 486 ps
    * - top
      - ring, each way
      - 4.5 ns
-     - 5.5 ns
+     - 5.475 ns
    * - partition
-     - fill, refill, output and job ports, both ways
+     - fill, refill, output and job ports, both ways, but ``fill_ready``
      - 380 ps
-     - 471 ps
+     - 446 ps
+   * - partition
+     - ``fill_ready``
+     - 560 ps
+     - 266 ps
    * - partition
      - ring, each way
      - 4.5 ns
-     - 5.5 ns
+     - 5.475 ns
 
 The partition's 380 ps outside cover the top's register, the wire across
 the strip and over the upper partition, and the clock skew between the
@@ -939,8 +950,13 @@ Manhattan distance from the middle of the strip.
      - about 120 ps
 
 For an output the same 380 ps cover the wire back and the setup of the
-top's register. The 471 ps inside is ample, since every partition port has
-its register within about 40 um of the pin.
+top's register. The 446 ps inside are ample, since every partition port
+has its register within about 40 um of the pin.
+
+``fill_ready`` is the exception. The top uses it at once to shift its
+whole beat queue, after up to 250 um of wire over an upper partition, so
+the top's side gets 560 ps and the partition keeps 266 ps from its
+register to the pin.
 
 The partition's inputs on ``clk`` have a minimum input delay of 20 ps. The
 earliest that one can change is the fastest clock-to-output of a top
