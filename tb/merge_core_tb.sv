@@ -68,6 +68,7 @@ module merge_core_tb;
   int refill_ready_percent;
   int out_ready_percent;
   bit beat_past_end;                       // one more beat after each final beat
+  bit okay_after_error;                    // beats after a way's error beat come back OKAY
   int beat_wait[int];                      // cycles after the way's last beat, by way * 4096 + beat
 
   // CLOCKS
@@ -228,6 +229,7 @@ module merge_core_tb;
   int beats_taken;
   int fetched[WAYS];
   longint final_cycle[WAYS];
+  longint error_cycle[WAYS];
   int requests[WAYS];
 
   // Throughput between a quarter and three quarters of the records
@@ -271,7 +273,7 @@ module merge_core_tb;
     error = 0;
     past_end = offset >= run.length;
     if (run.error_beat >= 0 && offset / 32 >= run.error_beat)
-      error = (offset / 32 == run.error_beat) || traffic.chance(50);
+      error = (offset / 32 == run.error_beat) || (!okay_after_error && traffic.chance(50));
     if (error)
       for (int i = 0; i < 32; i++)
         data[8 * i +: 8] = traffic.value();
@@ -329,6 +331,8 @@ module merge_core_tb;
           if (final_cycle[presented.way] < 0)
             final_cycle[presented.way] = cycle;
         end
+        if (fill_error && error_cycle[presented.way] < 0)
+          error_cycle[presented.way] = cycle;
         way_beat_cycle[presented.way] = cycle;
         presented.sent++;
         if (presented.sent == presented.beats)
@@ -474,6 +478,7 @@ module merge_core_tb;
       fetched[w] = 0;
       final_cycle[w] = -1;
       requests[w] = 0;
+      error_cycle[w] = -1;
     end
     last_taken = 0;
     done_seen = 0;
@@ -571,6 +576,7 @@ module merge_core_tb;
     refill_ready_percent = refill_percent;
     out_ready_percent = out_percent;
     beat_past_end = 0;
+    okay_after_error = 0;
     beat_wait.delete();
   endfunction
 
@@ -759,6 +765,41 @@ module merge_core_tb;
     end
   endfunction
 
+  // One live way per job, whose error beat ends the run. Variant 0 holds 78 bytes in way 0: a
+  // 29-byte record, then one whose key starts in beat 1, the error beat. Variant 1 holds 288 bytes in
+  // the last way, read as two bursts: eight records end at byte 222, and the header there is cut
+  // after two bytes by the error in beat 7. Byte 256 is 0x90, so the final beat written in the error
+  // beat's place would complete that header with a value length of 36,884.
+  function automatic int error_beat_runs(int variant, ref run_input job_runs[$]);
+    bytes_t key;
+    int way;
+    way = (variant == 0) ? 0 : WAYS - 1;
+    job_runs.delete();
+    for (int w = 0; w < WAYS; w++)
+      job_runs.push_back(workload.empty_run());
+    if (variant == 0) begin
+      key = {8'h10, workload.random_bytes(7, 0)};
+      workload.append_record(job_runs[way], key, 18);
+      key = {8'h20, workload.random_bytes(9, 0)};
+      workload.append_record(job_runs[way], key, 36);
+      job_runs[way].error_beat = 1;
+    end else begin
+      for (int i = 0; i < 7; i++) begin
+        key = {8'h10, 8'(i), workload.random_bytes(6, 0)};
+        workload.append_record(job_runs[way], key, 19);
+      end
+      key = {8'h18, workload.random_bytes(7, 0)};
+      workload.append_record(job_runs[way], key, 1);
+      key = {8'h20, workload.random_bytes(7, 0)};
+      workload.append_record(job_runs[way], key, 20);
+      key = {8'h90, workload.random_bytes(11, 0)};
+      workload.append_record(job_runs[way], key, 20);
+      job_runs[way].error_beat = 7;
+    end
+    workload.close_run(job_runs[way]);
+    return way;
+  endfunction
+
   // Runs of exactly 1,280 bytes: a 256-byte record that is sent early, a record at bytes 256 to 1,247
   // that is sent late, and a last record in the final beat. A beat past the end lands, if it is not
   // discarded, on the bank words that still hold the start of the second record.
@@ -873,6 +914,7 @@ module merge_core_tb;
   task automatic test_run_errors();
     run_input job_runs[$];
     shape s;
+    int way;
     s = new();
     s.records_max = 25;
     s.long_value_percent = 8;
@@ -919,6 +961,18 @@ module merge_core_tb;
     beat_past_end = 1;
     past_end_runs(job_runs);
     run_job(job_runs, 0, 40000);
+
+    // An error beat followed in the next cycle by an OKAY final beat of the same way
+    settings(96, 1, 0, 0, 100, 100);
+    okay_after_error = 1;
+    for (int variant = 0; variant < 2; variant++) begin
+      way = error_beat_runs(variant, job_runs);
+      run_job(job_runs, 0, 4000);
+      check(model.output_bytes.size() == (variant == 0 ? 29 : 222) && model.error_bits[way],
+            "error beat runs are not laid out as planned");
+      check(error_cycle[way] >= 0 && final_cycle[way] == error_cycle[way] + 1,
+            $sformatf("way %0d took its final beat in cycle %0d and its error beat in cycle %0d", way, final_cycle[way], error_cycle[way]));
+    end
   endtask
 
   // A 700-byte winner at bytes 200 to 900 of its run is followed by a 200-byte key that ties with

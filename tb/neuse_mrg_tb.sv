@@ -165,7 +165,8 @@ module neuse_mrg_tb;
 
   // RESET WINDOWS
   // From the fourth edge after a pin falls to the third edge after it rises,
-  // no transfer may be offered.
+  // no transfer may be offered. rst_n is ARESETn of the read manager and the
+  // stream, so ARVALID and TVALID must be low from the fall of the pin on.
   int clk_low_edges;
   int clk_high_edges;
   int ring_low_edges;
@@ -178,9 +179,10 @@ module neuse_mrg_tb;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
+      check(m_axi_arvalid === 1'b0 && m_axis_tvalid === 1'b0,
+            $sformatf("valid at clk edge %0d with rst_n low: arvalid %b tvalid %b", clk_low_edges + 1, m_axi_arvalid, m_axis_tvalid));
       if (clk_low_edges >= 4)
-        check(m_axi_arvalid === 1'b0 && m_axi_rready === 1'b0 && m_axis_tvalid === 1'b0,
-              $sformatf("transfer offered in reset: arvalid %b rready %b tvalid %b", m_axi_arvalid, m_axi_rready, m_axis_tvalid));
+        check(m_axi_rready === 1'b0, "m_axi_rready high in reset");
       clk_low_edges++;
       clk_high_edges = 0;
       if (clk_low_edges >= 3)
@@ -193,6 +195,19 @@ module neuse_mrg_tb;
       if (clk_high_edges < 1000)
         clk_high_edges++;
     end
+  end
+
+  // Reset pins move away from clk edges, so 10 ps after a pin moves is before the next edge
+  always @(negedge rst_n) begin
+    #(0.01);
+    check(m_axi_arvalid === 1'b0 && m_axis_tvalid === 1'b0,
+          $sformatf("valid just after rst_n fell: arvalid %b tvalid %b", m_axi_arvalid, m_axis_tvalid));
+  end
+
+  always @(posedge rst_n) begin
+    #(0.01);
+    check(m_axi_arvalid === 1'b0 && m_axis_tvalid === 1'b0,
+          $sformatf("valid just after rst_n rose: arvalid %b tvalid %b", m_axi_arvalid, m_axis_tvalid));
   end
 
   always @(posedge ring_clk) begin
@@ -246,6 +261,7 @@ module neuse_mrg_tb;
     int reads[$];
     bit hold_late;                         // bursts after each run's first wait for release_late
     bit release_late;
+    bit exact_errors;                      // SLVERR on each error beat alone, later beats OKAY
     int outstanding;
     bit optional;                          // a start cut by a reset
     bit confirmed;
@@ -440,8 +456,8 @@ module neuse_mrg_tb;
       data[8 * i +: 8] = (offset + i < run.data.size()) ? run.data[offset + i] : traffic.value();
     response = 2'b00;
     if (run.error_beat >= 0 && beat >= run.error_beat)
-      if (beat == run.error_beat || traffic.chance(50))
-        response = traffic.chance(50) ? 2'b10 : 2'b11;
+      if (beat == run.error_beat || (!source.plan.exact_errors && traffic.chance(50)))
+        response = (source.plan.exact_errors || traffic.chance(50)) ? 2'b10 : 2'b11;
     if (response != 2'b00)
       for (int i = 0; i < 32; i++)
         data[8 * i +: 8] = traffic.value();
@@ -893,6 +909,43 @@ module neuse_mrg_tb;
     start_job(plan);
     wait_jobs(80000);
     check_after_jobs(plan, 7'b0000100);
+
+    beats_after_error(0, 1, '{8, 10}, '{18, 36}, 29);
+    beats_after_error(WAYS + 5, 7, '{8, 8, 8, 8, 8, 8, 8, 4, 31, 4}, '{19, 19, 19, 19, 19, 19, 19, 5, 20, 5}, 222);
+  endtask
+
+  // One run alone, whose error beat is followed at once by OKAY beats of the same burst or of the
+  // next read of the run. None of their bytes may take the place of the missing ones.
+  task automatic beats_after_error(int run, int error_beat, int key_lengths[$], int value_lengths[$], int sent_bytes);
+    run_input runs[$];
+    job_plan plan;
+    bytes_t key;
+    int core;
+    core = run / WAYS;
+    for (int r = 0; r < RUN_COUNT; r++)
+      runs.push_back(workload.empty_run());
+    foreach (key_lengths[i]) begin
+      key = workload.random_bytes(key_lengths[i], 0);
+      key[0] = 8'(i);
+      workload.append_record(runs[run], key, value_lengths[i]);
+    end
+    workload.close_run(runs[run]);
+    runs[run].error_beat = error_beat;
+
+    // Byte 256 is set high, so that a cut header completed from the next read asks for a value of
+    // over 36 KB
+    if (runs[run].length > 256)
+      runs[run].data[256] = 8'h90;
+
+    plan = listed_plan(runs);
+    plan.exact_errors = 1;
+    check(plan.models[core].output_bytes.size() == sent_bytes && plan.models[core].error_bits[run % WAYS],
+          $sformatf("run %0d cut at beat %0d: the model sends %0d bytes, expected %0d with the error bit",
+                    run, error_beat, plan.models[core].output_bytes.size(), sent_bytes));
+    settings(0, 1, 0, 0, 100, 100);
+    start_job(plan);
+    wait_jobs(20000);
+    check_after_jobs(plan, 7'b0000100);
   endtask
 
   // A start written while a job runs is held, a second one is rejected, and
@@ -1013,6 +1066,48 @@ module neuse_mrg_tb;
     write_clear();
     check_reset_status(7'b0);
     status_through_reset();
+    valids_in_reset();
+  endtask
+
+  // ARVALID and TVALID held high against ARREADY and TREADY low when rst_n falls. Core 0 has a run
+  // to read, and the other cores offer their empty beats at once.
+  task automatic valids_in_reset();
+    run_input runs[$];
+    job_plan plan;
+    shape s;
+    longint deadline;
+    s = new();
+    s.records_min = 3;
+    s.records_max = 12;
+    settings(96, 0, 1, 0, 0, 0);
+    for (int r = 0; r < RUN_COUNT; r++)
+      runs.push_back(r == 0 ? workload.random_run(s) : workload.empty_run());
+    plan = listed_plan(runs);
+    start_job(plan);
+
+    deadline = cycle + 2000;
+    while (!(m_axi_arvalid === 1'b1 && m_axis_tvalid === 1'b1) && cycle < deadline)
+      @(posedge clk);
+    check(m_axi_arvalid === 1'b1 && m_axis_tvalid === 1'b1,
+          $sformatf("ARVALID and TVALID were not both offered before the reset: arvalid %b tvalid %b", m_axi_arvalid, m_axis_tvalid));
+    repeat (choices.range(0, 5))
+      @(posedge clk);
+
+    // The reset windows sample both at every edge and 10 ps after each pin edge
+    check(m_axi_arvalid === 1'b1 && m_axis_tvalid === 1'b1, "ARVALID or TVALID dropped with ARREADY and TREADY low");
+    core_reset(RESET_MIN_NS);
+    abandon_jobs();
+    settings(96, 0, 1, 10, 90, 50);
+    check_reset_status(7'b0);
+
+    // One run in each core, so that the job after the reset is short
+    runs.delete();
+    for (int r = 0; r < RUN_COUNT; r++)
+      runs.push_back(r % WAYS == 0 ? workload.random_run(s) : workload.empty_run());
+    plan = listed_plan(runs);
+    start_job(plan);
+    wait_jobs(40000);
+    check_after_jobs(plan, 7'b0000100);
   endtask
 
   // Status copies through the end of rst_n. Each step first ends a job, so that every crossing
