@@ -16,6 +16,11 @@ set_dont_use $dont_use
 # DETAILED ROUTE
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 
+# A call ends once its count of violations stops falling, and a further call goes on from its wires.
+for {set call 1} {$call <= 2 && [detailed_route_num_drvs] > 0} {incr call} {
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+}
+
 # FILL
 # Every gap in the rows gets a filler, and the taps stay. Decap cells are left out, since added after
 # routing they can break the spacing to wires.

@@ -77,4 +77,37 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
 }
 
+# PIN CORNERS
+# The pin side is the edge whose x the bank's pins share, and the band is on the side of the core's middle.
+# The blockage is soft, since the rows there hold taps and end caps: global placement keeps cells out of
+# it and legalization may still use it.
+if {[info exists pin_corner_keepout]} {
+    lassign $pin_corner_keepout across along
+    set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set pin_x [lmap iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+            expr {[[$iterm getBBox] xCenter] / double($dbu)}
+        }]
+        set x_min [expr {[$box xMin] / double($dbu)}]
+        set x_max [expr {[$box xMax] / double($dbu)}]
+        set pin_west [expr {abs([lindex $pin_x 0] - $x_min) < abs([lindex $pin_x 0] - $x_max)}]
+        set x1 [expr {$pin_west ? $x_min - $across : $x_max}]
+        set x2 [expr {$pin_west ? $x_min : $x_max + $across}]
+        if {[$box yMax] / double($dbu) < $middle} {
+            set y1 [expr {[$box yMax] / double($dbu)}]
+            set y2 [expr {$y1 + $along}]
+        } else {
+            set y2 [expr {[$box yMin] / double($dbu)}]
+            set y1 [expr {$y2 - $along}]
+        }
+        set x1 [expr {max([$core xMin] / double($dbu), $x1)}]
+        set x2 [expr {min([$core xMax] / double($dbu), $x2)}]
+        create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+        puts [format "Pin corner keep-out of %s: %.2f %.2f %.2f %.2f" [$inst getName] $x1 $y1 $x2 $y2]
+    }
+}
+
 close_stage floorplan

@@ -40,6 +40,9 @@ set bank_way_pattern {(\d+)}                ;# first number in a bank's name is 
 set pair_centers {0.09 0.26 0.74 0.91}      ;# share of the core width, west to east
 set pair_gap 18.0
 set halos [dict create $bank_master {1.5 1.0 1.5 1.0}]   ;# west, south, east, north
+# Every bank wire leaves the pin side and turns into the band at the bank's corner, where the detailed
+# route ran out of tracks. Global placement keeps cells out of a box there, over the halo and beyond it.
+set pin_corner_keepout {4.0 3.0}            ;# um into the channel, um into the band
 
 # PINS
 set north_pins {fill_* refill_* out_* job_*}
