@@ -39,3 +39,10 @@ top-route-06,2026-12-24,neuse_mrg,final,16,43845,121803,0.0,0.0,0.0,283,0,scan o
 eco-06,2026-12-24,merge_core,eco,16,,,0.0,0.0,0.0,,0,internal-key ECO on route-06: 179 gates and 6 flops (two registered user-lane clears); 203 added and 72 moved against 400; proved equal to the patched RTL; shift simulation passes
 top-close-06,2026-12-24,neuse_mrg,close,16,,,1.73,0.0,9.96,,0,top-route-06 timed on the open router's extraction (-2.59 ps; sign-off -2.48) and repaired: 200 buffers and 19 resized for 14 endpoints; figures on the open router's extraction
 eco-top-06,2026-12-24,neuse_mrg,eco close,16,,,5.44,0.0,9.96,,0,top-close-06 with the ECO partition's views (-3.54 ps at a fill entry's clock gate from u_core2/fill_ready); 2 cells resized; figures on the open router's extraction
+synth-06,2026-12-26,merge_core,synthesis,16,64315,9894,-45.9,,,,,fill unit drops every beat of a way after its error beat; missed by 46 ps by the estimate of the layout; the routed netlist proved equal to the RTL
+route-07,2026-12-26,merge_core,final,16,83127,17477,0.0,0.0,0.0,1503,0,synth-06 with soft keep-outs at each bank's pin corner at the band (4 um into the channel, 3 um into the band); without them the first detailed route left 43 violations (band 2952); setup +7.3 ps and hold +5.7 ps on the router's extraction
+synth-07,2026-12-26,neuse_mrg,synthesis,16,18855,,0,,,,,rst_n gates ARVALID and TVALID; cores by route-07's slow timing view; met with 1 ps by the estimate
+top-route-07,2026-12-26,neuse_mrg,final,16,45046,121865,0.0,0.0,0.0,213,0,on route-07's views; setup +6.4 ps and hold +10.2 ps on the router's extraction after the repair stage
+top-close-07,2026-12-26,neuse_mrg,close,16,,,3.91,0.0,9.64,,0,top-route-07 timed on the open router's extraction (-5.93 ps) and repaired: 6 cells resized
+eco-07,2026-12-26,merge_core,eco,16,,,0.0,0.0,0.0,,0,internal-key ECO on route-07: 284 gates and 6 flops; 303 added and 86 moved against 400; proved equal to the patched RTL; shift simulation passes
+eco-top-07,2026-12-26,neuse_mrg,eco close,16,,,4.37,0.0,9.66,,0,top-close-07 with the ECO partition's views (+4.07 ps at u_core2/fill_data[122]); 27 buffers and 40 cells resized

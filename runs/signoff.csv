@@ -1,18 +1,18 @@
 name,figure,value
 merge_core,bench_records_per_kcycle,200
-merge_core,cell_area_um2,12990.5
+merge_core,cell_area_um2,12838
 merge_core,core_area_um2,25192.3
 merge_core,die_area_um2,25913.5
 merge_core,excepted_endpoints,237
 merge_core,exceptions,15
-merge_core,hold_slack_ns,0.004934
+merge_core,hold_slack_ns,0.005222
 merge_core,max_delays_ns,0.851
 merge_core,period_ns,0.851
-merge_core,power_mw,138.003
-merge_core,setup_slack_ns,0.012923
-merge_core,synth_cells,64446
+merge_core,power_mw,137.763
+merge_core,setup_slack_ns,0.003022
+merge_core,synth_cells,64315
 merge_core,timed_endpoints,69427
-merge_core,wire_length_um,747865
+merge_core,wire_length_um,722283
 merge_core_eco,bench_records_per_kcycle,200
 merge_core_eco,cell_area_um2,13006.5
 merge_core_eco,core_area_um2,25192.3
