@@ -47,7 +47,27 @@ proc slacks {} {
     return [list $setup $hold $total]
 }
 
+# SCAN ENABLE SLEW
+# The functional constraints hold scan_en at 0, so no repair reads the slew on its tree, which sign-off checks
+# in every mode. With the case analysis lifted, each pin over its Liberty slew limit is counted by the cell that
+# drives its net.
+proc scan_enable_slew_drivers {} {
+    global scan_enable block
+    unset_case_analysis [get_ports $scan_enable]
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+    set_case_analysis 0 [get_ports $scan_enable]
+    set drivers [dict create]
+    foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} { error "close: no pin $pin in the layout" }
+        dict incr drivers [[[[$iterm getNet] getFirstOutput] getInst] getName]
+    }
+    return $drivers
+}
+
 if {$step eq "check"} {
+    set slow [scan_enable_slew_drivers]
+    if {[dict size $slow]} { error "close: pins over their slew limit with scan_en free, by driver: $slow" }
     lassign [slacks] setup hold total
     puts [format "Final layout on the open router's extraction: setup %.2f ps at SS (total %.2f), hold %.2f ps at FF" $setup $total $hold]
     report_stage_timing [file tail $reports]
@@ -99,6 +119,14 @@ global_route -start_incremental
 # buffers for two endpoints within 0.1 ps of the margin): hold is mended only where it misses.
 if {$setup < $route_setup_margin} { repair_timing -setup -setup_margin $route_setup_margin }
 if {[lindex [slacks] 1] < 0} { repair_timing -hold -hold_margin 0 }
+
+# A buffer that drives pins over their slew limit with scan_en free becomes the level's scan buffer.
+dict for {name count} [scan_enable_slew_drivers] {
+    set master [[[$block findInst $name] getMaster] getName]
+    puts "Slew with scan_en free: $count pins over the limit on the net of $name ($master), sized to $scan_buffer"
+    if {![string match BUF* $master]} { error "close: pins over their slew limit behind $name ($master), which is no buffer" }
+    replace_cell $name $scan_buffer
+}
 
 set touched [dict create]
 dict for {name pins} [net_pins] {
