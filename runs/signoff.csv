@@ -14,20 +14,20 @@ merge_core,synth_cells,64315
 merge_core,timed_endpoints,69427
 merge_core,wire_length_um,722283
 merge_core_eco,bench_records_per_kcycle,200
-merge_core_eco,cell_area_um2,13006.5
+merge_core_eco,cell_area_um2,12862.9
 merge_core_eco,core_area_um2,25192.3
 merge_core_eco,die_area_um2,25913.5
-merge_core_eco,eco_cells_added_or_moved,275
+merge_core_eco,eco_cells_added_or_moved,389
 merge_core_eco,excepted_endpoints,241
 merge_core_eco,exceptions,15
-merge_core_eco,hold_slack_ns,0.005329
+merge_core_eco,hold_slack_ns,0.005078
 merge_core_eco,max_delays_ns,0.851
 merge_core_eco,period_ns,0.851
-merge_core_eco,power_mw,137.845
-merge_core_eco,setup_slack_ns,0.012899
-merge_core_eco,synth_cells,64424
+merge_core_eco,power_mw,137.61
+merge_core_eco,setup_slack_ns,0.016253
+merge_core_eco,synth_cells,65080
 merge_core_eco,timed_endpoints,69451
-merge_core_eco,wire_length_um,749623
+merge_core_eco,wire_length_um,724873
 neuse_mrg,bench_records_per_kcycle,802
 neuse_mrg,cell_area_um2,5934.48
 neuse_mrg,core_area_um2,176022
