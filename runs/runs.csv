@@ -46,3 +46,5 @@ top-route-07,2026-12-26,neuse_mrg,final,16,45046,121865,0.0,0.0,0.0,213,0,on rou
 top-close-07,2026-12-26,neuse_mrg,close,16,,,3.91,0.0,9.64,,0,top-route-07 timed on the open router's extraction (-5.93 ps) and repaired: 6 cells resized
 eco-07,2026-12-26,merge_core,eco,16,,,0.0,0.0,0.0,,0,internal-key ECO on route-07: 284 gates and 6 flops; 303 added and 86 moved against 400; proved equal to the patched RTL; shift simulation passes
 eco-top-07,2026-12-26,neuse_mrg,eco close,16,,,4.37,0.0,9.66,,0,top-close-07 with the ECO partition's views (+4.07 ps at u_core2/fill_data[122]); 27 buffers and 40 cells resized
+top-close-08,2026-12-26,neuse_mrg,close,16,,,4.71,0.0,9.64,,0,top-close-07's closing stage with the scan-enable slew step: rebuffer446 (BUFx2 driving 48 SE pins of u_output at 357 ps at SS in sign-off) sized to BUFx4; no pin over its slew limit with scan_en free
+eco-top-08,2026-12-26,neuse_mrg,eco close,16,,,11.24,0.0,9.55,,0,top-close-08 with the ECO partition's views (+4.87 ps before); 88 cells new or changed and 155 nets routed again
