@@ -11,53 +11,58 @@ ring. The kit is ASAP7, and the core clock is 1.175 GHz (851 ps) at SS,
 
 ![Routed neuse_mrg top: four merge_core partitions under the strip with the staging memories](doc/images/neuse_mrg_final.png)
 
-The partition `merge_core` is signed off: the sign-off command's whole
-run on route-06 ends in SIGNOFF PASS, also with `--release`. The top
-`neuse_mrg` is not: its whole run on top-close-06 ends in SIGNOFF OPEN,
-and its release run fails on the same item alone. 28 checks pass, setup
-at SS (+1.9 ps) and hold at FF (+9.9 ps) among them. The one open item is the static
-drop, where the command draws each partition's whole current at one node
-and reads 4.7%, while the project's own check, with the current spread
-over the partition's supply pins, reads 0.698% (VDD) and 0.642% (VSS).
-Every miss stands in `signoff/pending` with its figure and cause, and the
-Status section below lists what is closed and what is open. The
-internal-key ECO revision is built beside the base (see *ECO revision*).
+The partition `merge_core` is signed off: the sign-off command's release
+run on route-07 ends in SIGNOFF PASS, and so does the internal-key
+revision's whole run. The top `neuse_mrg` is not. Its last whole run, on
+top-close-07, ends in SIGNOFF FAIL with 27 checks passed. One failure is a
+slew on the scan-enable tree that the closing stage now mends, on the
+final layout top-close-08, where the slack, electrical, routing and LVS
+checks were run again and pass (setup +5.0 ps at SS, hold +9.6 ps at FF).
+The other is the levels check, which found no run of the partition in the
+folder it reads, so that run also left the partitions' power out of its
+power and drop figures; with the partition's whole run in place, the
+levels check passes in a run of its own. A whole run of the top with the
+partition's run in place, which gives the top's verdict, power and drop,
+has not run on these layouts. Every miss stands in `signoff/pending` with
+its figure and cause, and the Status section below lists what is closed
+and what is open. The internal-key ECO revision is built beside the base
+(see *ECO revision*).
 
 ## Targets and results
 
-Layout figures come from the flow at commit `7615bb5` for the partition
-(run route-06) and at commit `7d04199` for the top (top-route-06 and its
-closing stage, run top-close-06; `runs/runs.csv`). Sign-off figures come
-from whole runs of the sign-off command on those layouts
-(`runs/signoff.csv`, excerpts in `runs/clock-slew.rst`,
-`runs/final-layouts.rst` and `runs/top-close.rst`). They rest on the
+Layout figures come from the flow at commit `5934587` for the partition
+(run route-07) and at commit `5a32671` for the top (top-route-07 and its
+closing stage, run top-close-08; `runs/runs.csv`). Sign-off figures come
+from runs of the sign-off command on those layouts and on top-close-07,
+the top's layout before its closing stage sized one scan-enable buffer
+(`runs/signoff.csv`, excerpts in `runs/port-faults.rst`). They rest on the
 kit's fakeram and fakeregfile abstracts, whose timing views are typical
 only, so timing and power are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, partition | 851 ps | sign-off: setup +12.9 ps, hold +4.9 ps (FF); the flow's own extraction meets both | sign-off of route-06 |
-| core clock at SS, top | 851 ps | sign-off: setup +1.9 ps at SS, hold +9.9 ps at FF, shift mode met; the closing stage read +1.73 ps at SS and +9.96 ps at FF on the open router's extraction | sign-off of top-close-06 |
-| flat timing across both levels | no negative slack | both modes pass at SS, TT and FF on the open router's extraction (setup +5.05 ps at SS, hold +4.95 ps at FF) | `make flat-timing` on top-close-06 |
+| core clock at SS, partition | 851 ps | sign-off: setup +3.0 ps, hold +5.2 ps (FF); the flow's own extraction meets both (+7.3 ps, +5.7 ps) | release run of route-07 |
+| core clock at SS, top | 851 ps | sign-off: setup +4.2 ps at SS, hold +9.6 ps at FF on top-close-07; the closing stage read +4.71 ps at SS and +9.64 ps at FF on top-close-08 on the open router's extraction | sign-off of top-close-07, closing stage of top-close-08 |
+| flat timing across both levels | no negative slack | both modes pass at SS, TT and FF on the open router's extraction (setup +12.73 ps at SS, hold +5.31 ps at FF) | `make flat-timing` on top-close-08 |
 | ring clock | 10 ns, asynchronous | crossings pass at both levels | sign-off |
 | records per 1,000 cycles | 200 per core, 800 at top | 200.0 per core, 802 at top; the same in the ECO revision with the mode on | bench workload runs |
-| instances | about 60,000 per core, 30,000 top | 64,446 per core at synthesis (WAYS = 16), 84,836 placed and routed; 18,855 top logic at synthesis, 44,035 routed | route-06, top-close-06 |
-| SLVT share | at most 32% | 18.9% partition, 7.4% top, routed | `make check-targets` on route-06 and top-close-06 |
-| partition utilization | 62% | outline at 62% of the frozen netlist; 65% placed, 70.0% routed, mostly from the clock tree and hold buffers on scan links (listed) | route-06 |
+| instances | about 60,000 per core, 30,000 top | 64,315 per core at synthesis (WAYS = 16), 83,127 placed and routed; 18,855 top logic at synthesis, 45,046 routed | route-07, top-close-08 |
+| SLVT share | at most 32% | 21.7% partition, 6.2% top, routed | `make check-targets` on route-07 and top-close-08 |
+| partition utilization | 62% | outline at 62% of the frozen netlist; 64.9% placed, 69.4% routed, mostly from the clock tree and hold buffers on scan links (listed) | route-07 |
 | partition outline | about twice as wide as tall | core 214.002 x 117.720 um (1.82 : 1), die 216.162 x 119.880 um | frozen |
 | top outline | | core 468.342 x 375.840 um, die 470.502 x 378.000 um | frozen |
 | channels between partitions | at most 12 um | 11.50 um between columns, 11.88 um between rows | `make check-targets` |
 | pin sides and order | AXI on north, bytes alternating; ring, clocks, scan on west | all pins on their edges, 622 north pins in the committed file's order, 64 bytes alternating | `make check-targets` |
 | layers | partitions M1 to M5, top M1 to M7 | sign-off routing check passes at both levels | sign-off |
-| bank-channel global route | no overflow | 1,285 gcells in the band over the 25%-adjusted capacity, none over the real tracks; detailed routing closes with 0 violations (listed) | route-06, band-07 |
-| router violations | none | 0 at both levels | route-06, top-close-06 |
-| port-register skew | within 5% of the period | partition -12.2 to +26.5 ps, top -25.0 to -10.5 ps from each level's mean at SS | flat timing of top-close-06 |
-| partition clock pins | balanced against the top's registers | -6.4 to +3.0 ps at SS and +5.3 to +12.3 ps at FF on the views' extracted wires, by each partition's mean register latency; -7.4 to +3.5 ps at SS in flat timing | `make check-targets`, `make flat-timing` on top-close-06 |
-| clock slew at TT | at most 60 ps | partition 49.2 ps; the top passes | sign-off |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.75% (VDD) and 0.65% (VSS); top 0.698% (VDD) and 0.642% (VSS) with each partition's current over its supply pins; the command's one-node model reads 4.73% (listed, tool) | sign-off, `make top-ir` on top-close-06 |
+| bank-channel global route | no overflow | 1,503 gcells in the band over the 25%-adjusted capacity at the first global route, none over the real tracks; detailed routing closes with 0 violations (listed) | route-07 |
+| router violations | none | 0 at both levels | route-07, top-close-08 |
+| port-register skew | within 5% of the period | partition -9.9 to +17.4 ps, top -27.5 to -3.5 ps from each level's mean at SS | flat timing of top-close-08 |
+| partition clock pins | balanced against the top's registers | -11.1 to -1.9 ps at SS and +0.3 to +5.9 ps at FF on the views' extracted wires, by each partition's mean register latency | `make check-targets` on top-close-08 |
+| clock slew at TT | at most 60 ps | partition 51.7 ps; top 30.8 ps | sign-off |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.76%; top 0.696% (VDD) and 0.639% (VSS) with each partition's current over its supply pins (`make top-ir` on top-close-08, with the top's cell powers of the run on top-close-07); the command's run on top-close-07 left the partitions' current out (0.57%), and on top-close-06 its one-node model read 4.73% (listed, tool) | sign-off, `make top-ir` |
 | scan | eight clk chains and one ring_clk chain per partition, nine at top | all chains whole; every chain shifts a pattern through at both levels; the top's chains pass cores 0 to 3 and then the top's own flops | `make scan-sim-core`, `make scan-sim-top` |
-| coverage | 90% of lines and branches | partition 100% of lines and 99.5% of branches; top 99.8% and 99.4% | sign-off of route-06; the top's function checks at `5319a2e` |
-| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20, and 27/18 and 29/19 in the draws of seeds 2 and 3; top 27 of 30 and 18 of 20, and 27/19 and 28/18 in seeds 2 and 3 | sign-off, `runs/mutants.rst` |
+| coverage | 90% of lines and branches | partition 100% of lines and 99.5% of branches; top 99.8% and 99.4% | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20; top 27 of 30 and 18 of 20 (sign-off draws on the current benches; the draws of seeds 2 and 3 in `runs/mutants.rst` ran on the earlier benches) | sign-off |
 
 ## RTL freeze
 
@@ -65,8 +70,12 @@ The RTL is frozen at commit `a94f4ab`. The partition outline was derived
 from that netlist at 62% utilization and is kept by the floorplan's
 `frozen_outline` setting; the top's outline follows from it. Later RTL
 changes need a reason from a report, a review or a failing test, and the
-outlines do not move. Since the freeze only a comment of the top's RTL has
-changed, to give the new chain order.
+outlines do not move. Since the freeze, two faults at the AXI ports were
+mended at `a758a93`, each with a bench test that fails before the mend:
+a beat that followed an error beat of the same run was written in its
+place (`fill_unit`), and ARVALID and TVALID stayed high for three edges
+after `rst_n` fell (the top, where `rst_n` now gates both). Otherwise only
+a comment of the top's RTL has changed, to give the new chain order.
 
 ## ECO revision
 
@@ -78,28 +87,30 @@ the patches in `eco/`, which make applies to copies under `build/eco`; the
 frozen RTL and scripts still rebuild the base. `make eco-core` adds the
 change to the routed base partition as a scripted stage. The top takes the
 base top's final layout with the ECO partition's views and GDS; its own
-closing stage resized 2 cells there, since the ECO partition's
-`fill_ready` is 3.9 ps later and a path from it missed by 3.5 ps
-(`make eco-close-top`, `runs/eco.rst`).
+closing stage repairs what the ECO partition's views move there
+(`make eco-close-top`, `runs/eco.rst`). On top-close-08 the ECO
+partition's views left +4.87 ps at SS, under the 5 ps margin, and the
+stage changed 88 cells (+11.24 ps at SS and +9.55 ps at FF after
+routing).
 
-On route-06 the stage adds 179 gates and 6 flops, against the 120 and 4
-that the plan expects (listed), and 203 cells added and 72 moved, against
+On route-07 the stage adds 284 gates and 6 flops, against the 120 and 4
+that the plan expects (listed), and 303 cells added and 86 moved, against
 at most 400 together. Two of the flops hold the user-lane clears of the
-next compare, since the compare path had no room for the mode's
-chunk-limit tests (`runs/eco.rst`). The stage meets setup (+5.5 ps at SS)
-and hold by its own extraction, the ECO netlist is proved equal to the
-patched RTL, the shift simulation passes on all nine chains, the new flops
-sit on existing leaves and chains, and the clock tree, macros, pins and
-outline are unchanged. The ECO partition's whole sign-off run passes
-(SIGNOFF PASS, setup +12.9 ps, hold +5.3 ps, 275 instances added or
-moved), also with `--release`. The ECO top's whole run ends in SIGNOFF
-OPEN with 29 checks passed (setup +5.5 ps at SS, hold +9.9 ps at FF, the
-frozen base, DRC, mutants and levels among them) and only the drop open,
-as at the base top; `make top-ir-eco` reads 0.697% and 0.641% there.
-Its release run, whose benches hold the new tests of review rows E5 and
-E8, fails on the drop alone with 30 checks passed. The workload
-measures 200 records per 1,000 cycles per core and 802 at the top with
-the mode on.
+next compare, since the compare path had no room for the mode's chunk-
+limit tests (`runs/eco.rst`). The stage meets setup and hold by its own
+extraction, the ECO netlist is proved equal to the patched RTL (`make
+equiv-eco-core`), the new flops sit on existing clock leaves and scan
+chains, and the clock tree, macros, pins and outline are unchanged. The
+shift simulation passes on all nine chains of the ECO layout (`make scan-
+sim-core SCAN_DEF_merge_core=build/merge_core/eco/eco.def`). The ECO
+partition's whole sign-off run passes (SIGNOFF PASS, 29 checks with the
+frozen base, setup +16.3 ps, hold +5.1 ps, 389 instances added or moved
+against 400); its release run has not run. On the ECO top (eco-top-08) the
+slack, electrical, routing and LVS checks pass (setup +11.8 ps at SS, hold
++9.5 ps at FF); its whole run, with its drop, frozen-base and function
+checks, has not run on these layouts, and its two drop rows stay listed.
+The workload measures 200 records per 1,000 cycles per core and 802 at the
+top with the mode on.
 
 ## Status
 
@@ -110,104 +121,92 @@ Closed:
   (`doc/integration.rst`).
 - RTL of both levels, the reference model and both self-checking benches;
   the benches also run at `WAYS` = 8 (`make bench-ways8`, review R11).
+  Beats of a run after its error beat are dropped, and ARVALID and TVALID
+  are low while `rst_n` is low; each has bench tests that fail on the
+  earlier RTL (`runs/port-faults.rst`).
 - Synthesis at full size, proved equal to the RTL; the routed netlist of
   each level proved equal to the RTL. The top's chains pass the cores
   before the top's own flops, so the command's equivalence checks pass at
   the top with only the scan outputs listed as inserted.
 - Floorplan, pins, power grid, scan, placement, clock tree, global and
   detailed routing, repair on extracted wires and GDS at both levels, and
-  the hand-off views of each mode and corner (`make handoff`).
-- The partition's sign-off (SIGNOFF PASS on route-06). The clock slew
-  miss at TT came from a detoured leaf and a wide leaf routed on M2 and M3;
-  the repair stage now routes detoured clock nets again and splits slow
-  leaves (`runs/clock-slew.rst`).
-- The top's setup at SS. The router's own extraction read the fill paths
-  over the upper partitions 15 ps faster than the open router's, which
-  the sign-off command uses; a closing stage now repairs and checks the
-  top on the open router's extraction (`runs/top-close.rst`).
+  the hand-off views of each mode and corner (`make handoff`), from an
+  empty build folder. The partition keeps cells out of each bank's pin
+  corner at the band, where the detailed route ran out of tracks
+  (`runs/port-faults.rst`).
+- The partition's sign-off (SIGNOFF PASS on route-07, whole and with
+  `--release`), and the ECO partition's whole run (SIGNOFF PASS on eco-07).
+- The top's setup at SS, repaired and checked on the open router's
+  extraction by the closing stage (`runs/top-close.rst`).
 - Flat timing in both modes at every corner, on the open router's
   extraction, with each partition's clock pin balanced by its mean
   register latency (`runs/clock-balance.rst`) and the scan outputs timed
   in the repairs.
-- One `make signoff` from a clean checkout, end to end: the verdicts and
-  figures of this README (`runs/reproduction.rst`).
-- The project's own checks, each seen to fail on its own bad input: the
-  floorplan check, the target check, the scan shift simulation, the
-  four-state reset check, flat timing, the routed equivalence proof, the
-  top's drop check and the pin-order check.
+- The project's own checks on route-07 and top-close-08: floorplan,
+  targets (two listed items), pin order, scan shift simulation at both
+  levels and on the ECO partition, four-state reset check, routed
+  equivalence at both levels and of the ECO, flat timing, the top's
+  drop with each partition's current over its pins, the ECO benches and the benches at `WAYS` = 8. Each check was seen to
+  fail on its own bad input when it was written.
 
 Open (each with its figure in `signoff/pending`):
 
-- The command's static drop at the top (4.73% on VDD, 4.57% on VSS) comes
-  from its drawing each partition's current at one node, also in version
-  1.6d; `make top-ir` stands in and passes (`runs/top-ir.rst`).
+- The top's verdict: its whole run on top-close-07 failed electrical,
+  mended in top-close-08, whose slack, electrical and LVS checks pass, and
+  levels, since the partition's run was not in place (it passes once the
+  run is there); a whole run of each top with it in place is still to run. On top-close-06 the command's
+  static drop read 4.73% at the top, drawing each partition's current at
+  one node, where `make top-ir` read 0.698% (listed, tool,
+  `runs/top-ir.rst`); on these layouts `make top-ir` reads 0.696%, and
+  the command's drop with the partitions' current has not been judged.
 - The partition's band overflows at global route against the 25%-adjusted
-  capacity, though detailed routing closes (1,285 gcells). Placement
+  capacity, though detailed routing closes (1,503 gcells). Placement
   regions beside the bank pairs (band-07), pins over the middle,
   routability-driven placement and four chain orders by clock leaf each
-  made it worse (`runs/band-07.rst`, `runs/merge_core_band.rst`).
-- The partition's routed utilization is 70.0% against 62%, from the
+  made it worse (`runs/band-07.rst`, `runs/merge_core_band.rst`); the
+  keep-outs at the pin corners halved it (`runs/port-faults.rst`).
+- The partition's routed utilization is 69.4% against 62%, from the
   clock tree and the hold buffers, most of them on scan links
   (`runs/hold-buffers.rst`).
-- The ECO adds 179 gates and 6 flops against the 120 and 4 expected.
-- The ECO top's static drop in the command (4.73% and 4.56%), for the
-  same reason as at the base top; `make top-ir-eco` stands in and passes.
+- The ECO adds 284 gates and 6 flops against the 120 and 4 expected.
+- The ECO partition's and both tops' release runs.
 - Mutants that survive without the command's proof: two at the partition
-  and five at the top in the sign-off draw, and in the other draws five
-  (seed 2) and two (seed 3) at the partition and eight at the top. Three
-  of the top's, in the draws of seeds 2 and 3, could show at a port but no
-  run catches them yet (`runs/mutants.rst`).
+  and five at the top in the sign-off draws. The draws of seeds 2 and 3
+  in `runs/mutants.rst`, with three of the top's survivors that could show
+  at a port and no run that catches them, ran on the earlier RTL and
+  benches and were not repeated.
 - The top bench reads each register and every address one bit away from
   it after a job, at every node, but not every address, which took 80 s of
-  simulation. Its twelve runs take 42 to 46 s together, above the 40 s
-  that the command asks for, so its gate-level and mutant checks run
-  slower.
+  simulation. Its twelve runs take about 56 s together in the command on
+  this machine, above the 40 s that it asks for, so its gate-level and
+  mutant checks run slower.
+- No `make signoff` from a clean checkout has run on these layouts: the
+  stages ran from an empty build folder, at the commits named above, one
+  make target at a time, and each sign-off run by hand
+  (`runs/port-faults.rst`).
 
 ## Release 1.0
 
-Release 1.0 is the last commit titled "Release 1.0" (2026-12-25). It hands over both
-revisions from route-06 and top-close-06 (top-route-06 with the top's
-closing stage) and the ECO stages on them. It replaces the earlier
-commits of that title: `31f0e8a` and `3d0cb32` released layouts on which
-the top still missed setup, and `02d14b7` the same layouts as this one
-before the ECO top's verdict, the release runs and the tests of the
-change's review rows E5 and E8, `d8ae25f` the same layouts and
-verdicts before the run of `make signoff` from a clean checkout,
-`3685c1e` the same before the partition bench's new jobs and its
-register sweep, `c864231` the same before the register sweep, and
-`1a1fc67` the same before the benches' jobs for the survivors of the
-further mutant draws and the top bench's register sweep.
+Release 1.0 is the last commit titled "Release 1.0" (2026-12-26). It
+hands over both revisions from route-07 and top-close-08 (top-route-07
+with the top's closing stage) and the ECO stages on them, eco-07 and
+eco-top-08, built on the RTL with both AXI port faults mended. It
+replaces the earlier commits of that title: `31f0e8a` and `3d0cb32`
+released layouts on which the top still missed setup; `02d14b7`,
+`d8ae25f`, `3685c1e`, `c864231`, `1a1fc67` and `90b8ce0` released
+route-06 and top-close-06, built on the RTL with the two faults, at
+successive stages of their sign-off runs and benches.
 
 | level | base revision | ECO revision |
 |---|---|---|
-| `merge_core` | SIGNOFF PASS (29 checks, lock and record included); `--release`: SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, frozen base included); `--release`: SIGNOFF PASS (30 checks) |
-| `neuse_mrg` | SIGNOFF OPEN (28 checks pass; drop open, tool); `--release`: SIGNOFF FAIL on the drop alone (29 checks pass) | SIGNOFF OPEN (29 checks pass; drop open, tool); `--release`: SIGNOFF FAIL on the drop alone (30 checks pass) |
+| `merge_core` | `--release`: SIGNOFF PASS (29 checks) on route-07; whole: SIGNOFF PASS (29 checks, record included) | SIGNOFF PASS (29 checks, frozen base included) on eco-07; `--release` not run |
+| `neuse_mrg` | not signed off: the whole run on top-close-07 ends in SIGNOFF FAIL (27 checks pass; electrical, mended in top-close-08, and levels, run without the partition's run in place); on top-close-08 the slack, electrical, routing and LVS checks pass (setup +5.0 ps, hold +9.6 ps); no whole run | not signed off: on eco-top-08 the slack, electrical, routing and LVS checks pass (setup +11.8 ps, hold +9.5 ps); no whole run |
 
-The tops cannot pass the release bars, which allow nothing open, while
-the command's drop model stays open (`runs/top-close.rst`,
-`runs/eco.rst`). One `make signoff` from a clean checkout of `d8ae25f`
-(`make signoff SIGNOFF_FULL_CORES=12`, 3 h 51 min) rebuilt every
-layout and view of both revisions, byte for byte apart from dates, and
-gave the whole runs' verdicts of the table above: SIGNOFF PASS at both partitions
-and SIGNOFF OPEN at both tops on the drop alone (29, 29, 30 and 30
-checks passed, the record check included), each run's figures equal to
-those of the runs the table names, and every own check of the target
-passing (`runs/reproduction.rst`).
-
-Since `d8ae25f` only the benches, the run records and the documents
-have changed. The partitions' runs of the table were repeated on the
-latest partition bench (whole and release runs of both revisions, at
-`8e1bfdb` and `5319a2e`), on the same layouts: all four end in SIGNOFF
-PASS with the figures of the table of targets. The tops read nothing
-else that changed, so on the new top bench their function checks
-(design, bench, coverage, gatesim and mutants) were repeated at `5319a2e`
-and pass at both revisions (`runs/mutants.rst`). A release run takes
-every check, so the ECO top's was repeated whole at `5319a2e` (1 h 8 min
-at `-j 12`): SIGNOFF FAIL on the drop alone with 30 checks passed, as in
-the table, with setup +5.5 ps, hold +9.9 ps and 4.727% in the command's
-drop model. The base top's release run was not repeated. The four drop rows were tried
-again at both tops with the command's version 1.6d and gave the same
-figures (`runs/top-ir.rst`).
+Every stage that the earlier layouts needed also runs on these: the
+closing stages of both tops and the internal-key ECO, with no script or
+patch of an ECO or metal change left over. Release runs of the tops and
+the ECO partition, whole runs of both tops with the partition's run in
+place, and one `make signoff` from a clean checkout are still to run.
 
 ## Building and testing
 
