@@ -29,31 +29,31 @@ merge_core_eco,synth_cells,65080
 merge_core_eco,timed_endpoints,69451
 merge_core_eco,wire_length_um,724873
 neuse_mrg,bench_records_per_kcycle,802
-neuse_mrg,cell_area_um2,5934.48
+neuse_mrg,cell_area_um2,5952.69
 neuse_mrg,core_area_um2,176022
 neuse_mrg,die_area_um2,177850
-neuse_mrg,excepted_endpoints,465
+neuse_mrg,excepted_endpoints,473
 neuse_mrg,exceptions,15
-neuse_mrg,hold_slack_ns,0.009949
+neuse_mrg,hold_slack_ns,0.009631
 neuse_mrg,max_delays_ns,0.851
 neuse_mrg,period_ns,0.851
-neuse_mrg,power_mw,598.831
-neuse_mrg,setup_slack_ns,0.001924
-neuse_mrg,synth_cells,18665
+neuse_mrg,power_mw,597.825
+neuse_mrg,setup_slack_ns,0.004992
+neuse_mrg,synth_cells,18855
 neuse_mrg,timed_endpoints,32113
-neuse_mrg,wire_length_um,774505
+neuse_mrg,wire_length_um,772345
 neuse_mrg_eco,bench_records_per_kcycle,802
-neuse_mrg_eco,cell_area_um2,5934.57
+neuse_mrg_eco,cell_area_um2,5958.89
 neuse_mrg_eco,core_area_um2,176022
 neuse_mrg_eco,die_area_um2,177850
-neuse_mrg_eco,eco_cells_added_or_moved,0
-neuse_mrg_eco,excepted_endpoints,465
+neuse_mrg_eco,eco_cells_added_or_moved,42
+neuse_mrg_eco,excepted_endpoints,473
 neuse_mrg_eco,exceptions,15
-neuse_mrg_eco,hold_slack_ns,0.009949
+neuse_mrg_eco,hold_slack_ns,0.009542
 neuse_mrg_eco,max_delays_ns,0.851
 neuse_mrg_eco,period_ns,0.851
-neuse_mrg_eco,power_mw,598.085
-neuse_mrg_eco,setup_slack_ns,0.005538
-neuse_mrg_eco,synth_cells,18665
+neuse_mrg_eco,power_mw,597.101
+neuse_mrg_eco,setup_slack_ns,0.011765
+neuse_mrg_eco,synth_cells,18855
 neuse_mrg_eco,timed_endpoints,32113
-neuse_mrg_eco,wire_length_um,774504
+neuse_mrg_eco,wire_length_um,772229
