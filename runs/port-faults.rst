@@ -1,4 +1,4 @@
-Faults at the AXI ports and the layouts that take them (runs route-07 and top-close-07)
+Faults at the AXI ports and the layouts that take them (runs route-07 and top-close-08)
 ====================================================================================
 
 Two faults at the top's AXI ports were found after release 1.0. Both were in RTL that is laid out, so
@@ -186,6 +186,57 @@ With the partition's whole run in its default folder, the top's levels check pas
 own (``--only levels``), and ``make top-ir`` reads 0.696 % on VDD and 0.639 % on VSS on top-close-08,
 with the top's cell powers of the run on top-close-07 and 137.8 mW for each partition.
 
-Not run on these layouts: a whole run of either top with the partition's run in place, and so no top
-verdict, no drop in the command with the partitions' current, and no release run at either top or at
-the ECO partition; ``make top-ir-eco``; ``make signoff`` from a clean checkout.
+Whole and release runs with the partition runs in place
+-------------------------------------------------------
+
+With each partition's whole run in its default folder (route-07 for the base, eco-07 for the
+internal-key revision), the tops ran whole with ``--record`` side by side (``-j`` 8 and 6), then the
+release runs of the ECO partition and of both tops (``-j`` 4, 8 and 6), at most three runs at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - ``neuse_mrg`` on top-close-08, whole, ``--record``
+     - SIGNOFF OPEN, 28 passed, open: ir
+     - setup +5.0 ps (SS), hold +9.6 ps (FF), 597.8 mW, coverage 99.8 % and 99.4 %, mutants 27/30 and
+       18/20, 273,227 cells at both levels; 75 min
+   * - ``neuse_mrg_eco`` on eco-top-08, whole, ``--record``
+     - SIGNOFF OPEN, 29 passed (frozen base included), open: ir
+     - setup +11.8 ps (SS), hold +9.5 ps (FF), 597.1 mW, 42 cells added or moved at the top, mutants
+       27/30 and 18/20
+   * - ``merge_core_eco`` on eco-07, ``--release``
+     - SIGNOFF PASS, 30 passed (frozen base and record included)
+     - setup +16.3 ps, hold +5.1 ps, 137.61 mW, 389 cells added or moved (limit 400)
+   * - ``neuse_mrg`` on top-close-08, ``--release``
+     - SIGNOFF FAIL, 29 passed (record included), failed: ir
+     - the open drop rows fail under the release bars
+   * - ``neuse_mrg_eco`` on eco-top-08, ``--release``
+     - SIGNOFF FAIL, 30 passed (frozen base and record included), failed: ir
+     - the open drop rows fail under the release bars
+
+Both tops' levels checks now pass, and their power takes in the partitions' own runs. The drop is the
+one check that does not pass. With the partitions' current in, the command still draws each
+partition's whole current at one M1 node in its middle (``u_core2`` at 349.12, 75.06 in
+``ir/VDD.voltage.csv``, one such node for each partition)::
+
+    fail drop/VDD: 4.7241 % (at most 0.8), 33.1 mV at u_core2 (349.12, 75.06)
+    fail drop/VSS: 4.5583 % (at most 0.8), 31.9 mV at u_core2 (348.963, 75.06)
+
+The ECO top reads 4.7189 % and 4.5533 % at the same node. ``make top-ir``, which spreads each
+partition's current over the vias where its supply stripes meet the top's straps, with the cell
+powers of these whole runs, reads::
+
+    Drop on VDD: 0.696 % (4.87 mV) at u_core0/VDD, limit 0.8 %, 4 partitions at 137.8 mW each
+    Drop on VSS: 0.639 % (4.47 mV) at u_core3/VSS, limit 0.8 %, 4 partitions at 137.8 mW each
+
+and ``make top-ir-eco`` reads 0.695 % and 0.638 % with 137.6 mW for each ECO partition. The drop rows
+of both tops stay in ``signoff/pending`` under ``tool:``, with this try added.
+
+The top bench's twelve runs took 55.5 s in the command (53.9 s in the ECO revision), above the 40 s
+that it asks for; the survivors are those of ``runs/mutants.rst``.
+
+Not run on these layouts: ``make signoff`` from a clean checkout, which builds both levels and then
+runs the four whole runs one after another in a single call.
