@@ -12,37 +12,35 @@ ring. The kit is ASAP7, and the core clock is 1.175 GHz (851 ps) at SS,
 ![Routed neuse_mrg top: four merge_core partitions under the strip with the staging memories](doc/images/neuse_mrg_final.png)
 
 The partition `merge_core` is signed off: the sign-off command's release
-run on route-07 ends in SIGNOFF PASS, and so does the internal-key
-revision's whole run. The top `neuse_mrg` is not. Its last whole run, on
-top-close-07, ends in SIGNOFF FAIL with 27 checks passed. One failure is a
-slew on the scan-enable tree that the closing stage now mends, on the
-final layout top-close-08, where the slack, electrical, routing and LVS
-checks were run again and pass (setup +5.0 ps at SS, hold +9.6 ps at FF).
-The other is the levels check, which found no run of the partition in the
-folder it reads, so that run also left the partitions' power out of its
-power and drop figures; with the partition's whole run in place, the
-levels check passes in a run of its own. A whole run of the top with the
-partition's run in place, which gives the top's verdict, power and drop,
-has not run on these layouts. Every miss stands in `signoff/pending` with
-its figure and cause, and the Status section below lists what is closed
-and what is open. The internal-key ECO revision is built beside the base
-(see *ECO revision*).
+runs on route-07 and on the internal-key revision's eco-07 end in SIGNOFF
+PASS. The top `neuse_mrg` is not. Its whole runs on top-close-08 and on
+the internal-key revision's eco-top-08, each with its partition's run in
+place, end in SIGNOFF OPEN: every check passes but the static drop, which
+the command reads as 4.72% at one node in the middle of a partition, where
+it draws the partition's whole current (listed under `tool:`); the release
+runs fail on that drop alone. The project's own drop check, with each
+partition's current spread over its supply vias, reads 0.696% against the
+0.8% limit. Every miss stands in `signoff/pending` with its figure and
+cause, and the Status section below lists what is closed and what is open.
+The internal-key ECO revision is built beside the base (see *ECO
+revision*).
 
 ## Targets and results
 
 Layout figures come from the flow at commit `5934587` for the partition
 (run route-07) and at commit `5a32671` for the top (top-route-07 and its
 closing stage, run top-close-08; `runs/runs.csv`). Sign-off figures come
-from runs of the sign-off command on those layouts and on top-close-07,
-the top's layout before its closing stage sized one scan-enable buffer
-(`runs/signoff.csv`, excerpts in `runs/port-faults.rst`). They rest on the
-kit's fakeram and fakeregfile abstracts, whose timing views are typical
-only, so timing and power are estimates.
+from runs of the sign-off command on those layouts and on the ECO stages
+on them, eco-07 and eco-top-08, with the RTL, benches and configurations
+as they stand since commit `fc55d82` (`runs/signoff.csv`, excerpts in
+`runs/port-faults.rst`). They rest on the kit's fakeram and fakeregfile
+abstracts, whose timing views are typical only, so timing and power are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, partition | 851 ps | sign-off: setup +3.0 ps, hold +5.2 ps (FF); the flow's own extraction meets both (+7.3 ps, +5.7 ps) | release run of route-07 |
-| core clock at SS, top | 851 ps | sign-off: setup +4.2 ps at SS, hold +9.6 ps at FF on top-close-07; the closing stage read +4.71 ps at SS and +9.64 ps at FF on top-close-08 on the open router's extraction | sign-off of top-close-07, closing stage of top-close-08 |
+| core clock at SS, top | 851 ps | sign-off: setup +5.0 ps at SS, hold +9.6 ps at FF; the closing stage read +4.71 ps and +9.64 ps on the open router's extraction | whole run of top-close-08 |
 | flat timing across both levels | no negative slack | both modes pass at SS, TT and FF on the open router's extraction (setup +12.73 ps at SS, hold +5.31 ps at FF) | `make flat-timing` on top-close-08 |
 | ring clock | 10 ns, asynchronous | crossings pass at both levels | sign-off |
 | records per 1,000 cycles | 200 per core, 800 at top | 200.0 per core, 802 at top; the same in the ECO revision with the mode on | bench workload runs |
@@ -59,7 +57,7 @@ only, so timing and power are estimates.
 | port-register skew | within 5% of the period | partition -9.9 to +17.4 ps, top -27.5 to -3.5 ps from each level's mean at SS | flat timing of top-close-08 |
 | partition clock pins | balanced against the top's registers | -11.1 to -1.9 ps at SS and +0.3 to +5.9 ps at FF on the views' extracted wires, by each partition's mean register latency | `make check-targets` on top-close-08 |
 | clock slew at TT | at most 60 ps | partition 51.7 ps; top 30.8 ps | sign-off |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.76%; top 0.696% (VDD) and 0.639% (VSS) with each partition's current over its supply pins (`make top-ir` on top-close-08, with the top's cell powers of the run on top-close-07); the command's run on top-close-07 left the partitions' current out (0.57%), and on top-close-06 its one-node model read 4.73% (listed, tool) | sign-off, `make top-ir` |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.76%; top 0.696% (VDD) and 0.639% (VSS) with each partition's current over its supply vias (`make top-ir` on top-close-08, with the cell powers of its whole run, 597.8 mW in all); the command, drawing each partition's whole current at one node, reads 4.72% (listed, tool) | sign-off, `make top-ir` |
 | scan | eight clk chains and one ring_clk chain per partition, nine at top | all chains whole; every chain shifts a pattern through at both levels; the top's chains pass cores 0 to 3 and then the top's own flops | `make scan-sim-core`, `make scan-sim-top` |
 | coverage | 90% of lines and branches | partition 100% of lines and 99.5% of branches; top 99.8% and 99.4% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20; top 27 of 30 and 18 of 20 (sign-off draws on the current benches; the draws of seeds 2 and 3 in `runs/mutants.rst` ran on the earlier benches) | sign-off |
@@ -103,12 +101,14 @@ equiv-eco-core`), the new flops sit on existing clock leaves and scan
 chains, and the clock tree, macros, pins and outline are unchanged. The
 shift simulation passes on all nine chains of the ECO layout (`make scan-
 sim-core SCAN_DEF_merge_core=build/merge_core/eco/eco.def`). The ECO
-partition's whole sign-off run passes (SIGNOFF PASS, 29 checks with the
-frozen base, setup +16.3 ps, hold +5.1 ps, 389 instances added or moved
-against 400); its release run has not run. On the ECO top (eco-top-08) the
-slack, electrical, routing and LVS checks pass (setup +11.8 ps at SS, hold
-+9.5 ps at FF); its whole run, with its drop, frozen-base and function
-checks, has not run on these layouts, and its two drop rows stay listed.
+partition's release run passes (SIGNOFF PASS, 30 checks with the frozen
+base and the record, setup +16.3 ps, hold +5.1 ps, 389 instances added or
+moved against 400). The ECO top's whole run on eco-top-08, with the ECO
+partition's run in place, ends in SIGNOFF OPEN: 29 checks pass, frozen
+base and levels included (setup +11.8 ps at SS, hold +9.5 ps at FF,
+597.1 mW), and only the static drop is open, 4.72% in the command's
+one-node model against 0.695% on VDD and 0.638% on VSS by `make
+top-ir-eco` (listed, tool).
 The workload measures 200 records per 1,000 cycles per core and 802 at the
 top with the mode on.
 
@@ -134,8 +134,12 @@ Closed:
   empty build folder. The partition keeps cells out of each bank's pin
   corner at the band, where the detailed route ran out of tracks
   (`runs/port-faults.rst`).
-- The partition's sign-off (SIGNOFF PASS on route-07, whole and with
-  `--release`), and the ECO partition's whole run (SIGNOFF PASS on eco-07).
+- The partition's sign-off in both revisions: SIGNOFF PASS on route-07
+  (whole and with `--release`) and on eco-07 (whole and with
+  `--release`).
+- Every check of the command at the top but the static drop, in the
+  whole runs of both revisions with the partition's run in place
+  (top-close-08 and eco-top-08, SIGNOFF OPEN).
 - The top's setup at SS, repaired and checked on the open router's
   extraction by the closing stage (`runs/top-close.rst`).
 - Flat timing in both modes at every corner, on the open router's
@@ -146,19 +150,19 @@ Closed:
   targets (two listed items), pin order, scan shift simulation at both
   levels and on the ECO partition, four-state reset check, routed
   equivalence at both levels and of the ECO, flat timing, the top's
-  drop with each partition's current over its pins, the ECO benches and the benches at `WAYS` = 8. Each check was seen to
-  fail on its own bad input when it was written.
+  drop with each partition's current over its supply vias in both
+  revisions, the ECO benches and the benches at `WAYS` = 8. Each check
+  was seen to fail on its own bad input when it was written.
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's verdict: its whole run on top-close-07 failed electrical,
-  mended in top-close-08, whose slack, electrical and LVS checks pass, and
-  levels, since the partition's run was not in place (it passes once the
-  run is there); a whole run of each top with it in place is still to run. On top-close-06 the command's
-  static drop read 4.73% at the top, drawing each partition's current at
-  one node, where `make top-ir` read 0.698% (listed, tool,
-  `runs/top-ir.rst`); on these layouts `make top-ir` reads 0.696%, and
-  the command's drop with the partitions' current has not been judged.
+- The top's verdict in both revisions. The command's static drop reads
+  4.72% on VDD and 4.56% on VSS at the top, at one node in the middle of
+  `u_core2`, where it draws the partition's whole current; the
+  partition's 45 supply stripes meet the top's straps at every via, and
+  `make top-ir`, with each partition's current spread over those vias,
+  reads 0.696% and 0.639% (ECO top: 0.695% and 0.638%). The rows stand
+  under `tool:` (`runs/top-ir.rst`), and the make target stands in.
 - The partition's band overflows at global route against the 25%-adjusted
   capacity, though detailed routing closes (1,503 gcells). Placement
   regions beside the bank pairs (band-07), pins over the middle,
@@ -169,7 +173,8 @@ Open (each with its figure in `signoff/pending`):
   clock tree and the hold buffers, most of them on scan links
   (`runs/hold-buffers.rst`).
 - The ECO adds 284 gates and 6 flops against the 120 and 4 expected.
-- The ECO partition's and both tops' release runs.
+- The tops' release runs (both revisions), which fail on the open drop
+  rows alone, since the release bars allow no open item.
 - Mutants that survive without the command's proof: two at the partition
   and five at the top in the sign-off draws. The draws of seeds 2 and 3
   in `runs/mutants.rst`, with three of the top's survivors that could show
@@ -182,8 +187,8 @@ Open (each with its figure in `signoff/pending`):
   mutant checks run slower.
 - No `make signoff` from a clean checkout has run on these layouts: the
   stages ran from an empty build folder, at the commits named above, one
-  make target at a time, and each sign-off run by hand
-  (`runs/port-faults.rst`).
+  make target at a time, and each sign-off run by hand, up to three side
+  by side (`runs/port-faults.rst`).
 
 ## Release 1.0
 
@@ -195,18 +200,19 @@ replaces the earlier commits of that title: `31f0e8a` and `3d0cb32`
 released layouts on which the top still missed setup; `02d14b7`,
 `d8ae25f`, `3685c1e`, `c864231`, `1a1fc67` and `90b8ce0` released
 route-06 and top-close-06, built on the RTL with the two faults, at
-successive stages of their sign-off runs and benches.
+successive stages of their sign-off runs and benches; `ed23680` released
+these layouts before the whole and release runs of the tops and the ECO
+partition's release run.
 
 | level | base revision | ECO revision |
 |---|---|---|
-| `merge_core` | `--release`: SIGNOFF PASS (29 checks) on route-07; whole: SIGNOFF PASS (29 checks, record included) | SIGNOFF PASS (29 checks, frozen base included) on eco-07; `--release` not run |
-| `neuse_mrg` | not signed off: the whole run on top-close-07 ends in SIGNOFF FAIL (27 checks pass; electrical, mended in top-close-08, and levels, run without the partition's run in place); on top-close-08 the slack, electrical, routing and LVS checks pass (setup +5.0 ps, hold +9.6 ps); no whole run | not signed off: on eco-top-08 the slack, electrical, routing and LVS checks pass (setup +11.8 ps, hold +9.5 ps); no whole run |
+| `merge_core` | SIGNOFF PASS on route-07: `--release` (29 checks) and whole (29 checks, record included) | SIGNOFF PASS on eco-07: `--release` (30 checks, frozen base and record included) |
+| `neuse_mrg` | not signed off: the whole run on top-close-08 ends in SIGNOFF OPEN (28 checks pass, the drop open under `tool:`; setup +5.0 ps, hold +9.6 ps), and the `--release` run in SIGNOFF FAIL on the drop alone (29 checks pass) | not signed off: the whole run on eco-top-08 ends in SIGNOFF OPEN (29 checks pass, the drop open under `tool:`; setup +11.8 ps, hold +9.5 ps), and the `--release` run in SIGNOFF FAIL on the drop alone (30 checks pass) |
 
 Every stage that the earlier layouts needed also runs on these: the
 closing stages of both tops and the internal-key ECO, with no script or
-patch of an ECO or metal change left over. Release runs of the tops and
-the ECO partition, whole runs of both tops with the partition's run in
-place, and one `make signoff` from a clean checkout are still to run.
+patch of an ECO or metal change left over. One `make signoff` from a
+clean checkout is still to run on these layouts.
 
 ## Building and testing
 
