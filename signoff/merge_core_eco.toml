@@ -34,16 +34,17 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# The top uses fill_ready at once to shift its whole beat queue, after up to 250 um of wire over an
+# upper partition, so the top's side of it is 560 ps. For each key the first entry that names a port
+# binds, so this entry stands ahead of fill_*.
+[[timing.port]]
+name = "fill_ready"
+output_ns = [0.0, 0.56]
+
 [[timing.port]]
 name = "fill_*"
 input_ns = [0.02, 0.38]
 output_ns = [0.0, 0.38]
-
-# The top uses fill_ready at once to shift its whole beat queue, after up to 250 um of wire over an
-# upper partition, so the top's side of it is 560 ps.
-[[timing.port]]
-name = "fill_ready"
-output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "refill_*"
