@@ -634,10 +634,9 @@ fixed as follows, or the order is free as stated.
        top's node within 4 ring cycles after ``rst_n`` falls or rises may
        be taken or discarded with ``DROPPED``.
    * - ring access while ``ring_rst_n`` is low
-     - a level enters the reset on the third rising ``ring_clk`` edge
-       after the pin falls, and from then on ring bytes are ignored and
-       none leaves ``ring_out``. Before that edge its nodes forward and
-       serve bytes as usual.
+     - From the fourth rising ``ring_clk`` edge after the pin falls,
+       ring bytes are ignored and none leaves ``ring_out``. Until then
+       its nodes forward and serve bytes as usual.
    * - ring write to a register whose crossing to ``clk`` is in flight when either reset falls
      - either applied whole or discarded, never in part; the order is free
 
@@ -648,7 +647,10 @@ Both resets are asynchronous at the pins and are synchronized inside each
 level by two flops, so every register resets synchronously. A level
 enters a reset on the third rising edge of the reset's own clock after
 the pin falls, and comes out of it on the third rising edge after the pin
-rises. In between, no port takes a transfer from the logic in reset.
+rises. Its registers take their reset values on the next edge, so
+``ring_out_valid``, ``out_valid`` and ``refill_valid`` can still be high in
+the cycle after the third edge. In between, no port takes a transfer
+from the logic in reset.
 Under ``rst_n``, ``fill_ready``, ``out_valid``, ``refill_valid``,
 ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` stay low. Under
 ``ring_rst_n``, ring bytes are ignored and none leaves ``ring_out``. A
