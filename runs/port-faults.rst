@@ -53,8 +53,10 @@ TREADY low) before ``rst_n`` falls between edges. On the old top::
 Partition budget of fill_ready
 ------------------------------
 
-The partition's sign-off configurations now give ``fill_ready`` its own port entry, 560 ps on the top's
-side, as the constraints do; every other port between the levels keeps 380 ps.
+The partition's sign-off configurations gave ``fill_ready`` its own port entry, 560 ps on the top's
+side, as the constraints do; every other port between the levels keeps 380 ps. That entry followed the
+one for ``fill_*``, which binds first, so it took effect only once it was put ahead of it
+(``runs/port-budgets.rst``).
 
 The partition's detailed route
 ------------------------------
