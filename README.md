@@ -31,9 +31,11 @@ Layout figures come from the flow at commit `5934587` for the partition
 (run route-07) and at commit `5a32671` for the top (top-route-07 and its
 closing stage, run top-close-08; `runs/runs.csv`). Sign-off figures come
 from runs of the sign-off command on those layouts and on the ECO stages
-on them, eco-07 and eco-top-08, with the RTL, benches and configurations
-as they stand since commit `fc55d82` (`runs/signoff.csv`, excerpts in
-`runs/port-faults.rst`). They rest on the kit's fakeram and fakeregfile
+on them, eco-07 and eco-top-08, with the RTL and benches as they stand
+since commit `fc55d82`: the partition's runs at commit `de35359`, whose
+configurations hold `fill_ready` to its own budget, and the top's with the
+configurations of `fc55d82` (`runs/signoff.csv`, excerpts in
+`runs/port-faults.rst` and `runs/port-budgets.rst`). They rest on the kit's fakeram and fakeregfile
 abstracts, whose timing views are typical only, so timing and power are
 estimates.
 
@@ -136,7 +138,8 @@ Closed:
   (`runs/port-faults.rst`).
 - The partition's sign-off in both revisions: SIGNOFF PASS on route-07
   (whole and with `--release`) and on eco-07 (whole and with
-  `--release`).
+  `--release`), with each port between the levels held to its own
+  budget, 560 ps for `fill_ready` (`runs/port-budgets.rst`).
 - Every check of the command at the top but the static drop, in the
   whole runs of both revisions with the partition's run in place
   (top-close-08 and eco-top-08, SIGNOFF OPEN).
@@ -154,7 +157,8 @@ Closed:
   revisions, the ECO benches and the benches at `WAYS` = 8. Each check
   was seen to fail on its own bad input when it was written.
 
-Open (each with its figure in `signoff/pending`):
+Open (the misses of the sign-off command and of the targets stand with their figures in
+`signoff/pending`):
 
 - The top's verdict in both revisions. The command's static drop reads
   4.72% on VDD and 4.56% on VSS at the top, at one node in the middle of
@@ -185,6 +189,11 @@ Open (each with its figure in `signoff/pending`):
   simulation. Its twelve runs take about 56 s together in the command on
   this machine, above the 40 s that it asks for, so its gate-level and
   mutant checks run slower.
+- The sign-off configurations hold every scan port in the functional
+  mode to the `clk` interface's budget (380 ps at the partition, 340 and
+  380 ps at the top), though chain 8 shifts on `ring_clk` and its ports
+  have 4.5 ns in the constraints, so the constraint check would pass a
+  budget between those figures for them (`runs/port-budgets.rst`).
 - No `make signoff` from a clean checkout has run on these layouts: the
   stages ran from an empty build folder, at the commits named above, one
   make target at a time, and each sign-off run by hand, up to three side
@@ -202,11 +211,13 @@ released layouts on which the top still missed setup; `02d14b7`,
 route-06 and top-close-06, built on the RTL with the two faults, at
 successive stages of their sign-off runs and benches; `ed23680` released
 these layouts before the whole and release runs of the tops and the ECO
-partition's release run.
+partition's release run; `cd39557` released them while the partition's
+sign-off configurations still held `fill_ready` to 380 ps in place of its
+own 560 ps.
 
 | level | base revision | ECO revision |
 |---|---|---|
-| `merge_core` | SIGNOFF PASS on route-07: `--release` (29 checks) and whole (29 checks, record included) | SIGNOFF PASS on eco-07: `--release` (30 checks, frozen base and record included) |
+| `merge_core` | SIGNOFF PASS on route-07 at `de35359`: `--release` and whole (29 checks each, record included) | SIGNOFF PASS on eco-07 at `de35359`: `--release` and whole (30 checks each, frozen base and record included) |
 | `neuse_mrg` | not signed off: the whole run on top-close-08 ends in SIGNOFF OPEN (28 checks pass, the drop open under `tool:`; setup +5.0 ps, hold +9.6 ps), and the `--release` run in SIGNOFF FAIL on the drop alone (29 checks pass) | not signed off: the whole run on eco-top-08 ends in SIGNOFF OPEN (29 checks pass, the drop open under `tool:`; setup +11.8 ps, hold +9.5 ps), and the `--release` run in SIGNOFF FAIL on the drop alone (30 checks pass) |
 
 Every stage that the earlier layouts needed also runs on these: the
